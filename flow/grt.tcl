@@ -11,11 +11,26 @@ set_global_routing_layer_adjustment Metal2 $::env(OFE_GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(OFE_GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(OFE_GRT_ADJUST_UPPER)
 
+# Estimate wire load as extraction reads it
+# Most Metal5 runs over the macros, and the extracted layout of run r3 read 0.22 fF/um there and 0.19 fF/um on
+# Metal4, against 0.086 and 0.166 in the kit's estimate. Nets between the bands detour round the macro columns on
+# Metal5, so they carried 1.6 times their estimated load after routing and were left unbuffered. The kit's
+# resistances stand.
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance $::env(OFE_RC_METAL4_CAP)
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance $::env(OFE_RC_METAL5_CAP)
+
 # Leave hold to the repair after routing
 # After global routing every hold buffer is followed by incremental routing and legalization, and the repair of
 # 1,438 hold endpoints had not ended after an hour. Setup is still repaired here, and hold is repaired with
 # extracted parasitics in the timing ECO after detailed routing.
 set ::env(HOLD_SLACK_MARGIN) $::env(OFE_GRT_HOLD_MARGIN)
+
+# Repair slew with room for the typical corner
+# The macros' inputs allow 0.595 ns at the slow corner and 0.476 ns at the typical one, which the flow does not load
+# but sign-off times. A slew margin of 20 % at the slow corner covers it, and a capacitance margin of 10 % covers the
+# spread between this estimate and extraction.
+set ::env(SLEW_MARGIN) $::env(OFE_GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(OFE_GRT_CAP_MARGIN)
 
 # Protect the input ports
 # The abstract that chip integration reads carries no antenna figures, so a long wire into an input could break the
