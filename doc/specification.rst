@@ -979,6 +979,44 @@ detailed router, and 5 % of Metal4 and Metal5. A first setting that kept
 45 % and 35 % of Metal2 and Metal3 and 15 % above left too few vertical
 tracks in the channels and did not converge.
 
+Global routing estimates wire load with its own capacitance for Metal4 and
+Metal5, because most Metal5 runs over the macros and is loaded more heavily
+than the kit's estimate assumes. A least-squares fit of the extracted load of
+1,883 routed nets of run r3 against their length on each layer gave:
+
+.. list-table:: Wire capacitance (fF/um)
+   :header-rows: 1
+
+   * - Layer
+     - Kit estimate
+     - Fit to extraction
+     - Used at global route
+   * - Metal2
+     - 0.169
+     - 0.155
+     - 0.169
+   * - Metal3
+     - 0.183
+     - 0.183
+     - 0.183
+   * - Metal4
+     - 0.166
+     - 0.191
+     - 0.191
+   * - Metal5
+     - 0.086
+     - 0.223
+     - 0.223
+
+With the kit's values, nets between the bands that detour round a macro
+column carried 1.6 times their estimated load after routing, and the repair
+at global route left them unbuffered. Placement and the clock tree keep the
+kit's values, since they estimate wires as straight Steiner trees that do not
+detour. The repair at global route keeps a slew margin of 20 % and a
+capacitance margin of 10 %. The margin of slew covers the typical corner,
+which the flow does not load but sign-off times, where the macro inputs allow
+0.476 ns against 0.595 ns at the slow corner.
+
 Each input port gets an sg13g2_antennanp diode next to its pin before global
 routing. The abstract LEF carries no antenna figures, so a long chip-level
 wire into an input could otherwise break the antenna rule without being seen
@@ -986,9 +1024,17 @@ at either level.
 
 After detailed routing the layout is extracted in a session of its own, and
 the timing ECO runs on the routed database only if a setup or hold check is
-negative at either corner. It repairs, legalizes the new and resized cells,
-unroutes the nets whose pins changed or moved, and routes them again with
-antenna repair. Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap
+negative at either corner or a slew or capacitance limit is broken. It first
+gives every net that breaks a slew or capacitance limit a stronger driver: a
+buffer is replaced by the next larger one, up to sg13g2_buf_16, and any other
+driver gets an sg13g2_buf_8 beside it. repair_design cannot see these nets,
+because it plans buffers along a straight Steiner tree and the routed wire
+detours. The ECO then repairs slew and capacitance with the margins of global
+routing, setup without removing buffers, and hold at up to 20 endpoints a
+pass. It legalizes the new and resized cells, unroutes the nets whose pins
+changed or moved, and routes them again with antenna repair. The repaired
+nets are timed from placement estimates during the repair, so the ECO runs
+twice (OFE_ECO_ROUNDS), each time on a fresh extraction. Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap
 cells placed after routing can break the Metal1 spacing to routed wires.
 
 

@@ -7,7 +7,9 @@ set done $::env(RESULTS_DIR)/5_5_eco.done
 file delete $done
 
 # Time the routed layout at both corners
+# Nets that the repair changes lose their extracted parasitics and are estimated from placement.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract.spef
 }
@@ -44,12 +46,52 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Drive every net that breaks a slew or capacitance limit from a stronger buffer
+# These nets run between the bands and detour round the macro columns, so their routed load is up to three times
+# what the placement estimate of repair_design sees, and it leaves them alone. A buffer driver is replaced by the
+# next larger one, and any other driver gets a buffer beside it.
+set violations $::env(RESULTS_DIR)/5_5_eco_violations.rpt
+report_check_types -max_slew -max_capacitance -violators > $violations
+set stream [open $violations]
+set drivers {}
+foreach line [split [read $stream] "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $line 0]]]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name $driver] $net
+    }
+}
+close $stream
+set swapped 0
+set inserted 0
+dict for {name net} $drivers {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_buf_16"} continue
+    if {[string match "sg13g2_buf_*" $master]} {
+        set stronger [expr {$master eq "sg13g2_buf_8" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        incr swapped
+        continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name eco_drive_$inserted \
+        -net_name eco_drive_net_$inserted
+    incr inserted
+}
+puts "eco: [dict size $drivers] drivers, $swapped buffers made stronger, $inserted buffers inserted"
+
 # Repair slew and capacitance, then setup, then hold
-# Hold is repaired at up to OFE_ECO_HOLD_REPAIRS endpoints a pass, because one at a time took over an hour for about
-# 1,400 endpoints at global route.
+# The slew margin covers the typical corner, where the macros' inputs allow 0.476 ns against 0.595 ns at the slow
+# corner. Buffer removal is left out so that the drivers above stay. Hold is repaired at up to OFE_ECO_HOLD_REPAIRS
+# endpoints a pass, because one at a time took over an hour for about 1,400 endpoints at global route.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_design -slew_margin $::env(OFE_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_repairs_per_pass $::env(OFE_ECO_HOLD_REPAIRS) -verbose
 detailed_placement
 check_placement -verbose

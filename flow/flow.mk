@@ -136,17 +136,19 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/grt-$(FLOW_GRT_HASH)
 
 route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 
-# Timing ECO on the routed database, fill, final report and GDS
-# The ECO reads parasitics extracted in a session of its own, because extraction drops the router's patches from
-# the database that it runs on.
+# Timing ECO rounds on the routed database, fill, final report and GDS
+# Each round reads parasitics extracted in a session of its own, because extraction drops the router's patches from
+# the database that it runs on. A second round sees the nets that the first one rerouted.
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	$(call flow_forget,7)
 	cp $(FLOW_WORK)/ofe.routed.odb $(FLOW_RESULTS)/5_2_route.odb
-	rm -f $(FLOW_RESULTS)/5_4_extract.spef $(FLOW_RESULTS)/5_5_eco.done
-	$(ORFS_RUN)=5_4_extract RUN_SCRIPT=$(abspath flow/extract.tcl)
-	test -s $(FLOW_RESULTS)/5_4_extract.spef
-	$(ORFS_RUN)=5_5_eco RUN_SCRIPT=$(abspath flow/eco.tcl)
-	test -f $(FLOW_RESULTS)/5_5_eco.done
+	for round in $$(seq $(OFE_ECO_ROUNDS)); do \
+	    rm -f $(FLOW_RESULTS)/5_4_extract.spef $(FLOW_RESULTS)/5_5_eco.done; \
+	    $(ORFS_RUN)=5_4_extract_$$round RUN_SCRIPT=$(abspath flow/extract.tcl) || exit 1; \
+	    test -s $(FLOW_RESULTS)/5_4_extract.spef || exit 1; \
+	    $(ORFS_RUN)=5_5_eco_$$round RUN_SCRIPT=$(abspath flow/eco.tcl) || exit 1; \
+	    test -f $(FLOW_RESULTS)/5_5_eco.done || exit 1; \
+	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 
