@@ -194,6 +194,26 @@ and the standard-cell area.
      - 0 (router)
      - 3.50
      - r3-route.rst
+   * - r3, timing ECO and sign-off
+     - b31201f (layout), d962a05 (ECO)
+     - GDS, sign-off
+     - -3.139 (sign-off, func, slow)
+     - 190 ns over 343 endpoints
+     - -0.004 (fast, 1 endpoint)
+     - 0
+     - 0 (router, DRC deck)
+     - 3.50, 1.08
+     - r3-signoff.rst
+   * - r4, wire load estimated as extracted
+     - b9d6d80
+     - global route
+     - -0.279
+     - -1.253
+     - -0.025
+     - 0
+     - not routed
+     - 3.50, 1.09
+     - r4-grt.rst
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).

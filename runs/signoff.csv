@@ -1,0 +1,17 @@
+name,figure,value
+ofe,bench_clustered_cycles_per_event,5
+ofe,bench_cycles_per_event,5
+ofe,bench_latency_cycles,30
+ofe,cell_area_um2,1.08442e+06
+ofe,core_area_um2,3.49576e+06
+ofe,die_area_um2,3.57892e+06
+ofe,excepted_endpoints,2428
+ofe,exceptions,8
+ofe,hold_slack_ns,-0.004322
+ofe,max_delays_ns,48.7
+ofe,period_ns,8.7
+ofe,power_mw,68.9489
+ofe,setup_slack_ns,-3.13868
+ofe,synth_cells,61954
+ofe,timed_endpoints,27595
+ofe,wire_length_um,6.16628e+06

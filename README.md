@@ -11,9 +11,9 @@ Slice length, threshold, clear and status sit behind AXI4-Lite. The design is
 described in doc/specification.rst, its ports and registers in
 doc/interface.rst, and the review of its plan in doc/design_review.rst.
 
-![Routed layout of run r1: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r3: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r1 (runs/r1-route.rst), drawn by
+The picture is the final layout of run r3 (runs/r3-signoff.rst), drawn by
 `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
@@ -25,56 +25,66 @@ RTL's synthesized area (`OFE_CELL_AREA`): core 2,289.12 x 1,527.12 um, die
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r1 (runs/r1-route.rst and
-runs/r1-signoff.rst; layout from commit ad7a259 without its timing ECO,
-sign-off configuration 77ad6e6) unless a row names run r3 (commit b31201f,
-global route only). Figures marked "bench" come from the sign-off command's
-bench check on the frozen RTL, bcacf7e. No run is signed off.
+Layout and sign-off figures come from run r3 (runs/r3-signoff.rst): the
+layout of commit b31201f with the timing ECO of commit d962a05, signed off
+with the configuration of this commit. Figures marked "bench" come from the
+sign-off command's bench check on the frozen RTL, bcacf7e. No run is signed
+off.
 
-| target (specification) | limit | measured | run, commit | state |
+| target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -6.096 slow, -0.006 typ, +2.555 fast; shift: +25.0 | r1 sign-off | open (signoff/pending) |
-| hold, every mode and corner | 0 ns | func and shift: -0.219 slow, -0.279 typ, -0.320 fast | r1 sign-off | open |
-| setup and hold with the final clock structure | 0 ns | global route: -0.032 setup, -0.047 hold; routed before the ECO: -7.043 setup (BIST path behind 5.7 ns slews), -0.147 hold | r3, b31201f (runs/r3-route.rst) | not signed off |
-| slew, capacitance, fanout | Liberty limits | 420 slew and 247 capacitance misses at slow, 124 slew misses at the SRAM BIST inputs at typ | r1 sign-off | open |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r1 sign-off | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r1 sign-off | met on r1 |
-| routing, antennas | clean | no router violation, open or short; antenna check passes | r1 sign-off | met on r1 |
-| static IR drop per rail | 3 % | 0.14 % VDD, 0.12 % VSS at 68.3 mW, 300 and 310 feed points | r1 sign-off | met on r1 |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -3.139 slow (343 endpoints), +1.533 typ, +2.464 fast; shift: +25.48 slow | r3 sign-off | open (signoff/pending) |
+| hold, every mode and corner | 0 ns | func: +0.206 slow, +0.104 typ, -0.004 fast (1 endpoint); shift: +0.206, +0.113, +0.021 | r3 sign-off | open by 4 ps |
+| slew, capacitance, fanout | Liberty limits | 319 slew and 178 capacitance misses at slow, worst at the SRAM BIST inputs (4.32 ns against 0.595 ns) | r3 sign-off | open |
+| clock slew | 150 ps | 364 ps at typ on one lane flop | r3 sign-off | open |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass; port skew passes | r3 sign-off | met |
+| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r3 sign-off | met on r3 |
+| routing, antennas | clean | no router violation, open or short; antenna check passes | r3 sign-off | met on r3 |
+| static IR drop per rail | 3 % | 0.097 % VDD, 0.094 % VSS at 68.95 mW, 300 and 310 feed points | r3 sign-off | met on r3 |
 | sustained rate | 3 cycles an event (15 lanes) | 5 cycles an event (9 lanes) | bench workload, bcacf7e | open: 9 lanes chosen by the trial count |
 | clustered rate | 5 cycles an event (15 lanes), 8 (9 lanes) | 5 | bench clustered, bcacf7e | met |
 | latency, acceptance to flow record | 32 cycles | 30 | bench workload, bcacf7e | met |
 | no event lost or reordered under stall | none | none in 12 runs | bench, bcacf7e | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r1 sign-off | met |
-| placed cells | about 31,000 | 61,954 synthesized, 74,494 placed, 78,786 in the final layout without fill | r1 sign-off | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 %; 65 % final with macros | r1 | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r1 | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.17 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off routing, r1 | met |
-| full scan with clock gating | full | 5,658 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r1 | met |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r3 sign-off | met |
+| placed cells | about 31,000 | 61,954 synthesized, 79,014 in the final layout without fill | r3 sign-off | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 %; 65.4 % final with macros | r3 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r3 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.17 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off routing, r3 | met |
+| full scan with clock gating | full | 5,658 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r3 | met |
 | no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | all 170 IN, HZ and tracker flops reached in one period, no exception; worst slack -0.328 ns | make stall-check, r1 | open (timing) |
-| region density (design review R9) | 60 % | 37, 49, 58 and 59 % (west strip, east strip, south band, north band) | make density-check, r1 final | met |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r1 sign-off and CI | met |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | all IN, HZ and tracker flops reached in one period, no exception; worst slack -0.144 ns | make stall-check, r3 | open (timing) |
+| region density (design review R9) | 60 % | 36, 49, 58 and 59 % (west strip, east strip, south band, north band) | make density-check, r3 final | met |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r3 sign-off and CI | met |
 | line and branch coverage over all runs | 90 % | 99.3 % lines, 99.3 % branches, no exclusions | signoff coverage in CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` | r1 final database | built, not from a signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, record failed; goals open | r1 sign-off | open |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` | r3 final database | built, not from a signed-off layout |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open, goals open; 25 checks passed | r3 sign-off | open |
 
 ## Status
 
-The block has been taken to GDS and through the full sign-off once (run r1,
-without its timing ECO). DRC, LVS, routing, antennas, IR drop and every
-functional check pass there; timing, slew and capacitance do not, and every
-miss is listed in signoff/pending with its figure. A second pass with the
-final clock structure (run r3) was detailed-routed after r1 and has not
-been signed off. The hand-off views build from r1's final database.
+The block has been taken to GDS and through the full sign-off twice, most
+recently with the final clock structure and a timing ECO (run r3). DRC, LVS,
+routing, antennas, IR drop, power and every functional check pass; hold
+misses by 4 ps on one macro input, and setup, slew and capacitance are open
+on nets between the two logic bands. Every miss is listed in signoff/pending
+with its figure, and runs/signoff.csv holds r3's figures. The hand-off views
+build from r3's final database.
+
+Those nets detour round the macro columns on Metal5, and extraction reads
+2.6 times the kit's Metal5 estimate there. Global routing now estimates
+Metal4 and Metal5 as extraction reads them, and the ECO gives every net that
+still breaks a limit after routing a stronger driver (runs/r4-grt.rst). Run
+r4 routes with both.
 
 The clock tree is built in three regions below a trunk in the east strip
 (doc/specification.rst, section Clock tree). A single tree over the core
 could not be routed as estimated: its branches had to go round the macro
-columns, and global routing showed hold misses of up to 2.5 ns. Run r1 still
-had clock gates whose trees crossed the columns and missed setup by 1.0 ns
-and hold by 1.35 ns at global route; run r3 splits those gates and was
-within 0.05 ns of both at global route.
+columns, and global routing showed hold misses of up to 2.5 ns. Run r3
+splits the clock gates by region and left one hold miss of 4 ps after its
+ECO.
+
+Not done: one uninterrupted `make signoff` from a clean checkout. The stages
+of r3 ran by stage targets in one work folder, and its fill, final report and
+GDS were run by hand after the ECO.
 
 The trial synthesis counted 70,126 cells with 15 product lanes and 58,899
 with 9, both about twice the estimate of 31,000, so `LANES` is 9. The rate is
