@@ -1033,9 +1033,12 @@ detours. The ECO then repairs slew and capacitance with the margins of global
 routing, setup without removing buffers, and hold at up to 20 endpoints a
 pass. It legalizes the new and resized cells, unroutes the nets whose pins
 changed or moved, and routes them again with antenna repair. The repaired
-nets are timed from placement estimates during the repair, so the ECO runs
-twice (OFE_ECO_ROUNDS), each time on a fresh extraction. Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap
-cells placed after routing can break the Metal1 spacing to routed wires.
+nets are timed from placement estimates during the repair, so the stage can
+repeat the ECO on a fresh extraction (OFE_ECO_ROUNDS). One round is set,
+because a round of run r3 took 100 minutes, most of it in the router.
+
+Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap cells placed
+after routing can break the Metal1 spacing to routed wires.
 
 
 Sign-off

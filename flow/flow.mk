@@ -138,7 +138,7 @@ route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 
 # Timing ECO rounds on the routed database, fill, final report and GDS
 # Each round reads parasitics extracted in a session of its own, because extraction drops the router's patches from
-# the database that it runs on. A second round sees the nets that the first one rerouted.
+# the database that it runs on. A further round sees the nets that the one before rerouted.
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	$(call flow_forget,7)
 	cp $(FLOW_WORK)/ofe.routed.odb $(FLOW_RESULTS)/5_2_route.odb

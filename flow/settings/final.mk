@@ -2,4 +2,4 @@
 
 export OFE_ECO_HOLD_REPAIRS = 20
 export OFE_ECO_SLEW_MARGIN = 20
-export OFE_ECO_ROUNDS = 2
+export OFE_ECO_ROUNDS = 1
