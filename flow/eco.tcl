@@ -89,6 +89,15 @@ puts "eco: [dict size $drivers] drivers, $swapped buffers made stronger, $insert
 # The slew margin covers the typical corner, where the macros' inputs allow 0.476 ns against 0.595 ns at the slow
 # corner. Buffer removal is left out so that the drivers above stay. Hold is repaired at up to OFE_ECO_HOLD_REPAIRS
 # endpoints a pass, because one at a time took over an hour for about 1,400 endpoints at global route.
+# Drop the clock nets' non-default rules
+# Incremental global routing stopped with GRT-0183 (heap underflow in maze routing) right after it had disabled the
+# rules of three clock nets to relieve congestion. Their wires are routed already and keep their spacing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 global_route -start_incremental
 repair_design -slew_margin $::env(OFE_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
