@@ -1032,7 +1032,10 @@ because it plans buffers along a straight Steiner tree and the routed wire
 detours. The ECO then repairs slew and capacitance with the margins of global
 routing, setup without removing buffers, and hold at up to 20 endpoints a
 pass. It legalizes the new and resized cells, unroutes the nets whose pins
-changed or moved, and routes them again with antenna repair. The repaired
+changed or moved, and routes them again with antenna repair. The clock nets'
+non-default rules are dropped first, because incremental global routing
+stopped with GRT-0183 after it had disabled some of them itself. Their wires
+are already routed and keep their spacing. The repaired
 nets are timed from placement estimates during the repair, so the stage can
 repeat the ECO on a fresh extraction (OFE_ECO_ROUNDS). One round is set,
 because a round of run r3 took 100 minutes, most of it in the router.
