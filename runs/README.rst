@@ -214,6 +214,16 @@ and the standard-cell area.
      - not routed
      - 3.50, 1.09
      - r4-grt.rst
+   * - r4, detailed route (before the ECO)
+     - b9d6d80
+     - detailed route
+     - -0.312 (ECO's own, slow)
+     - not reported
+     - -0.230 slow, -0.095 fast
+     - 0
+     - 0 (router)
+     - 3.50, 1.09
+     - r4-route.rst
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).

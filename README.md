@@ -73,7 +73,11 @@ Those nets detour round the macro columns on Metal5, and extraction reads
 2.6 times the kit's Metal5 estimate there. Global routing now estimates
 Metal4 and Metal5 as extraction reads them, and the ECO gives every net that
 still breaks a limit after routing a stronger driver (runs/r4-grt.rst). Run
-r4 routes with both.
+r4 routed with the corrected estimate and read -0.312 ns of setup and 37
+slew and 10 capacitance misses before its ECO, by the ECO's own timing with
+extracted parasitics (r3: -5.587 ns, 270 and 200; runs/r4-route.rst). Its
+ECO was still routing when this was written, so r4 has not reached
+sign-off, and the figures above remain r3's.
 
 The clock tree is built in three regions below a trunk in the east strip
 (doc/specification.rst, section Clock tree). A single tree over the core
