@@ -50,6 +50,6 @@ wires are routed already and keep their spacing. The second session passed
 global routing and routed 1,634 nets again.
 
 The ECO's detailed routing was still running when this record was written
-(1,686 violations after its fourth iteration, against 2 after the fifth in
+(1,686 violations after its fifth iteration, against 2 at the same point in
 r3's ECO), so r4 has not reached fill, GDS or sign-off. The sign-off figures
 in the README remain those of r3.
