@@ -49,7 +49,10 @@ now drops every clock net's non-default rule before it starts; the clock
 wires are routed already and keep their spacing. The second session passed
 global routing and routed 1,634 nets again.
 
-The ECO's detailed routing was still running when this record was written
-(1,686 violations after its fifth iteration, against 2 at the same point in
-r3's ECO), so r4 has not reached fill, GDS or sign-off. The sign-off figures
-in the README remain those of r3.
+The ECO's detailed routing was still running when this record was written.
+It started from 30,068 violations (r3's ECO: 22,838) and had 1,407 left
+after its seventh iteration, where r3's ECO reached none after its sixth.
+The swapped drivers are larger than the cells that they replace, and
+legalization moved neighbouring cells by up to 184 um, so more nets were
+routed again. r4 has not reached fill, GDS or sign-off, and the sign-off
+figures in the README remain those of r3.
