@@ -102,7 +102,31 @@ global_route -start_incremental
 repair_design -slew_margin $::env(OFE_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_repairs_per_pass $::env(OFE_ECO_HOLD_REPAIRS) -verbose
-detailed_placement
+
+# Legalize only the new and resized cells
+# Every cell that the repair left in place and unchanged is locked, so that legalization moves none of them: with all
+# cells free, it displaced cells up to 184 um round the stronger drivers and the incremental route started at 30,068
+# violations. Should the locked rows leave no site for a new cell, every cell is freed and legalization runs again.
+set statuses {}
+set locked 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {$status ne "PLACED" || ![dict exists $cells $name]} continue
+    if {[dict get $cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    dict set statuses $name $status
+    $inst setPlacementStatus LOCKED
+    incr locked
+}
+puts "eco: $locked unchanged cells locked for legalization"
+set legal [catch {detailed_placement} message]
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
+if {$legal != 0} {
+    puts "eco: legalization with locked cells failed ($message), legalizing with every cell free"
+    detailed_placement
+}
 check_placement -verbose
 
 # Unroute every net whose pins changed or moved, so that the router routes it again
