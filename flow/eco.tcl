@@ -85,6 +85,37 @@ dict for {name net} $drivers {
 }
 puts "eco: [dict size $drivers] drivers, $swapped buffers made stronger, $inserted buffers inserted"
 
+# Buffer clock gates that drive distant registers
+# An sg13g2_slgcp_1 that drove one register 133 um away gave 364 ps of clock slew at the typical corner, where the
+# limit is 150 ps. Such a gate gets a buffer beside it that drives its net. Gates that drive the root buffer of a
+# subtree are left alone, since only a register's clock pin has that limit.
+set reach [expr {$::env(OFE_ECO_GATE_REACH) * [$block getDbUnitsPerMicron]}]
+set buffered 0
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
+    set output [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "direction==output"]]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set x [[$output getBBox] xCenter]
+    set y [[$output getBBox] yCenter]
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {[string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} continue
+        set distance [expr {abs([[$iterm getBBox] xCenter] - $x) + abs([[$iterm getBBox] yCenter] - $y)}]
+        set far [expr {max($far, $distance)}]
+    }
+    if {$far <= $reach} continue
+    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    set buffer [insert_buffer -net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]] \
+        -buffer_cell sg13g2_buf_8 -location $location -buffer_name eco_clock_$buffered -net_name eco_clock_net_$buffered]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            [$iterm getNet] setSigType CLOCK
+        }
+    }
+    puts "eco: clock gate [get_full_name $gate] drives [format %.1f [expr {$far / double([$block getDbUnitsPerMicron])}]] um, buffered"
+    incr buffered
+}
+
 # Repair slew and capacitance, then setup, then hold
 # The slew margin covers the typical corner, where the macros' inputs allow 0.476 ns against 0.595 ns at the slow
 # corner. Buffer removal is left out so that the drivers above stay. Hold is repaired at up to OFE_ECO_HOLD_REPAIRS
@@ -130,6 +161,7 @@ if {$legal != 0} {
 check_placement -verbose
 
 # Unroute every net whose pins changed or moved, so that the router routes it again
+# Clock nets are included, since a new clock buffer or a moved register leaves their old wire on a pin of another net.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -138,7 +170,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
     }
@@ -146,7 +178,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $pin_counts $name] && [dict get $pin_counts $name] == [llength [$net getITerms]]} continue
-    if {[$net getSigType] eq "SIGNAL"} {
+    if {[$net getSigType] ni {POWER GROUND}} {
         dict set touched $name $net
     }
 }
