@@ -1029,10 +1029,16 @@ gives every net that breaks a slew or capacitance limit a stronger driver: a
 buffer is replaced by the next larger one, up to sg13g2_buf_16, and any other
 driver gets an sg13g2_buf_8 beside it. repair_design cannot see these nets,
 because it plans buffers along a straight Steiner tree and the routed wire
-detours. The ECO then repairs slew and capacitance with the margins of global
-routing, setup without removing buffers, and hold at up to 20 endpoints a
-pass. It legalizes the new and resized cells, unroutes the nets whose pins
-changed or moved, and routes them again with antenna repair. The clock nets'
+detours. A clock gate whose register sinks lie more than 50 um away gets an
+sg13g2_buf_8 beside it, because sg13g2_slgcp_1 is the only scan clock gate
+and drove one register 133 um away at 364 ps of clock slew at the typical
+corner (run r3, limit 150 ps). The ECO then repairs slew and capacitance with
+the margins of global routing, setup without removing buffers, and hold at up
+to 20 endpoints a pass. It legalizes the new and resized cells with every
+unchanged cell locked, so that legalization displaces nothing else (with all
+cells free it moved cells up to 184 um in run r4). It then unroutes the nets
+whose pins changed or moved, clock nets included, and routes them again with
+antenna repair. The clock nets'
 non-default rules are dropped first, because incremental global routing
 stopped with GRT-0183 after it had disabled some of them itself. Their wires
 are already routed and keep their spacing. The repaired
