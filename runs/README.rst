@@ -224,6 +224,26 @@ and the standard-cell area.
      - 0 (router)
      - 3.50, 1.09
      - r4-route.rst
+   * - r4, timing ECO with locked legalization
+     - b9d6d80 (layout), adbb98e (ECO)
+     - ECO detailed route (second antenna round)
+     - -0.037 after repair (ECO's own, slow, SCE pin)
+     - -0.1
+     - +0.051 after repair
+     - 0
+     - 0 after two router passes
+     - 3.50
+     - r4-eco.rst
+   * - r5, make signoff from a clean checkout
+     - adbb98e
+     - ECO detailed route (stopped)
+     - equal to r4 at every stage reached
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 3.50
+     - r4-eco.rst
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).
