@@ -46,6 +46,19 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Drop the clock nets' non-default rules
+# Incremental global routing stopped with GRT-0183 (heap underflow in maze routing) right after it had disabled the
+# rules of three clock nets to relieve congestion. Their wires are routed already and keep their spacing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# Start incremental routing ahead of every edit
+# Nets made before this point get no global route, and run r4 kept four such nets unrouted.
+global_route -start_incremental
+
 # Drive every net that breaks a slew or capacitance limit from a stronger buffer
 # These nets run between the bands and detour round the macro columns, so their routed load is up to three times
 # what the placement estimate of repair_design sees, and it leaves them alone. A buffer driver is replaced by the
@@ -120,16 +133,6 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
 # The slew margin covers the typical corner, where the macros' inputs allow 0.476 ns against 0.595 ns at the slow
 # corner. Buffer removal is left out so that the drivers above stay. Hold is repaired at up to OFE_ECO_HOLD_REPAIRS
 # endpoints a pass, because one at a time took over an hour for about 1,400 endpoints at global route.
-# Drop the clock nets' non-default rules
-# Incremental global routing stopped with GRT-0183 (heap underflow in maze routing) right after it had disabled the
-# rules of three clock nets to relieve congestion. Their wires are routed already and keep their spacing.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-
-global_route -start_incremental
 repair_design -slew_margin $::env(OFE_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_repairs_per_pass $::env(OFE_ECO_HOLD_REPAIRS) -verbose
@@ -192,6 +195,20 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets changed, $unrouted of them unrouted"
 global_route -end_incremental
+
+# Stop on a net that has neither wire nor global route, since the router would leave it open
+set unrouted_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+        lappend unrouted_nets [$net getName]
+    }
+}
+if {[llength $unrouted_nets] > 0} {
+    utl::error FLW 1 "eco: [llength $unrouted_nets] nets have no route: [lrange $unrouted_nets 0 9]"
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
