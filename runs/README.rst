@@ -234,6 +234,16 @@ and the standard-cell area.
      - 0 after two router passes
      - 3.50
      - r4-eco.rst
+   * - r4, sign-off
+     - b9d6d80 (layout), adbb98e (ECO), 4a1e279 (configuration)
+     - sign-off (DRC and LVS not read)
+     - -0.970 (func, slow, extracted)
+     - -47.64
+     - +0.024
+     - 0
+     - 4 opens (ECO nets)
+     - 3.50, 1.10
+     - r4-signoff.rst
    * - r5, make signoff from a clean checkout
      - adbb98e
      - ECO detailed route (stopped)

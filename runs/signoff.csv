@@ -2,16 +2,16 @@ name,figure,value
 ofe,bench_clustered_cycles_per_event,5
 ofe,bench_cycles_per_event,5
 ofe,bench_latency_cycles,30
-ofe,cell_area_um2,1.08442e+06
+ofe,cell_area_um2,1.09889e+06
 ofe,core_area_um2,3.49576e+06
 ofe,die_area_um2,3.57892e+06
-ofe,excepted_endpoints,2428
+ofe,excepted_endpoints,2426
 ofe,exceptions,8
-ofe,hold_slack_ns,-0.004322
+ofe,hold_slack_ns,0.024016
 ofe,max_delays_ns,48.7
 ofe,period_ns,8.7
-ofe,power_mw,68.9489
-ofe,setup_slack_ns,-3.13868
+ofe,power_mw,69.0292
+ofe,setup_slack_ns,-0.969525
 ofe,synth_cells,61954
-ofe,timed_endpoints,27595
-ofe,wire_length_um,6.16628e+06
+ofe,timed_endpoints,27594
+ofe,wire_length_um,6.16712e+06

@@ -11,9 +11,9 @@ Slice length, threshold, clear and status sit behind AXI4-Lite. The design is
 described in doc/specification.rst, its ports and registers in
 doc/interface.rst, and the review of its plan in doc/design_review.rst.
 
-![Routed layout of run r3: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r4: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r3 (runs/r3-signoff.rst), drawn by
+The picture is the final layout of run r4 (runs/r4-eco.rst), drawn by
 `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
@@ -25,59 +25,59 @@ RTL's synthesized area (`OFE_CELL_AREA`): core 2,289.12 x 1,527.12 um, die
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r3 (runs/r3-signoff.rst): the
-layout of commit b31201f with the timing ECO of commit d962a05, signed off
-with the configuration of this commit. Figures marked "bench" come from the
-sign-off command's bench check on the frozen RTL, bcacf7e. No run is signed
-off.
+Layout and sign-off figures come from run r4 (runs/r4-signoff.rst): the
+layout of commit b9d6d80 with the timing ECO of commit adbb98e, signed off
+with the configuration of commit 4a1e279. Only r4's worst figures were
+kept, and its DRC and LVS results were not read, so those rows quote run r3
+(runs/r3-signoff.rst). Figures marked "bench" come from the sign-off
+command's bench check on the frozen RTL, bcacf7e. No run is signed off.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -3.139 slow (343 endpoints), +1.533 typ, +2.464 fast; shift: +25.48 slow | r3 sign-off | open (signoff/pending) |
-| hold, every mode and corner | 0 ns | func: +0.206 slow, +0.104 typ, -0.004 fast (1 endpoint); shift: +0.206, +0.113, +0.021 | r3 sign-off | open by 4 ps |
-| slew, capacitance, fanout | Liberty limits | 319 slew and 178 capacitance misses at slow, worst at the SRAM BIST inputs (4.32 ns against 0.595 ns) | r3 sign-off | open |
-| clock slew | 150 ps | 364 ps at typ on one lane flop | r3 sign-off | open |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass; port skew passes | r3 sign-off | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r3 sign-off | met on r3 |
-| routing, antennas | clean | no router violation, open or short; antenna check passes | r3 sign-off | met on r3 |
-| static IR drop per rail | 3 % | 0.097 % VDD, 0.094 % VSS at 68.95 mW, 300 and 310 feed points | r3 sign-off | met on r3 |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.970 slow (156 endpoints); typ, fast and every shift corner met | r4 sign-off | open (signoff/pending) |
+| hold, every mode and corner | 0 ns | worst +0.024 ns | r4 sign-off | met |
+| slew, capacitance, fanout | Liberty limits | 9 slew misses at SRAM BIST inputs (1.191 ns against 0.595 ns), 38 capacitance misses at slow (332 fF against 300 fF) | r4 sign-off | open |
+| clock slew | 150 ps | clocks check passes | r4 sign-off | met |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass; port skew passes | r4 sign-off | met |
+| DRC and LVS | no marker | r3: both pass (kit's main rules, extra rules left out as at a release); r4: not read | r3 sign-off | open on r4 |
+| routing, antennas | clean | antenna check passes; four nets made by the ECO are open | r4 sign-off | open |
+| static IR drop per rail | 3 % | ir check passes at 69.03 mW; r3: 0.097 % VDD, 0.094 % VSS, 300 and 310 feed points | r4 and r3 sign-off | met |
 | sustained rate | 3 cycles an event (15 lanes) | 5 cycles an event (9 lanes) | bench workload, bcacf7e | open: 9 lanes chosen by the trial count |
 | clustered rate | 5 cycles an event (15 lanes), 8 (9 lanes) | 5 | bench clustered, bcacf7e | met |
 | latency, acceptance to flow record | 32 cycles | 30 | bench workload, bcacf7e | met |
 | no event lost or reordered under stall | none | none in 12 runs | bench, bcacf7e | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r3 sign-off | met |
-| placed cells | about 31,000 | 61,954 synthesized, 79,014 in the final layout without fill | r3 sign-off | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 %; 65.4 % final with macros | r3 | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r3 | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.17 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off routing, r3 | met |
-| full scan with clock gating | full | 5,658 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r3 | met |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r4 sign-off | met |
+| placed cells | about 31,000 | 61,954 synthesized; in the final layout without fill, 79,077 cells that the ECO left unchanged and the cells it added or resized | r4 | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 %; standard cells 1.0989 mm2 | r4 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r4 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.17 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r4 | met |
+| full scan with clock gating | full | 5,658 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r4 | met |
 | no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | all IN, HZ and tracker flops reached in one period, no exception; worst slack -0.144 ns | make stall-check, r3 | open (timing) |
-| region density (design review R9) | 60 % | 36, 49, 58 and 59 % (west strip, east strip, south band, north band) | make density-check, r3 final | met |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r3 sign-off and CI | met |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | every IN, HZ and tracker register reached in one period, no exception | make stall-check, r4 | met |
+| region density (design review R9) | 60 % | north band 60.2 % | make density-check, r4 final | open by 0.2 % |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r4 sign-off and CI | met |
 | line and branch coverage over all runs | 90 % | 99.3 % lines, 99.3 % branches, no exclusions | signoff coverage in CI | met |
 | hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` | r3 final database | built, not from a signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical open, goals open; 25 checks passed | r3 sign-off | open |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open, parasitics and routing fail on four ECO nets, DRC and LVS not read | r4 sign-off | open |
 
 ## Status
 
-The block has been taken to GDS and through the full sign-off twice, most
-recently with the final clock structure and a timing ECO (run r3). DRC, LVS,
-routing, antennas, IR drop, power and every functional check pass; hold
-misses by 4 ps on one macro input, and setup, slew and capacitance are open
-on nets between the two logic bands. Every miss is listed in signoff/pending
-with its figure, and runs/signoff.csv holds r3's figures. The hand-off views
-build from r3's final database.
+The block has been taken to GDS and through the full sign-off three times,
+most recently with a corrected wire estimate at global routing and a timing
+ECO that legalizes only the cells that it adds or resizes (run r4). Against
+r3, setup at the slow corner went from -3.139 to -0.970 ns, hold is met in
+every mode and corner, the clock check passes, and slew and capacitance
+misses fell from 319 and 178 to 9 and 38. Four nets that the ECO created
+were left unrouted, so the routing and parasitics checks fail on r4. The ECO
+now routes every new net incrementally and stops on a net without a route,
+and it has not yet been run again. Every miss is listed in signoff/pending
+with its figure, and runs/signoff.csv holds r4's figures.
 
-Those nets detour round the macro columns on Metal5, and extraction reads
-2.6 times the kit's Metal5 estimate there. Global routing now estimates
-Metal4 and Metal5 as extraction reads them, and the ECO gives every net that
-still breaks a limit after routing a stronger driver (runs/r4-grt.rst). Run
-r4 routed with the corrected estimate and read -0.312 ns of setup and 37
-slew and 10 capacitance misses before its ECO, by the ECO's own timing with
-extracted parasitics (r3: -5.587 ns, 270 and 200; runs/r4-route.rst). Its
-ECO was still routing when this was written, so r4 has not reached
-sign-off, and the figures above remain r3's.
+The remaining setup and capacitance misses are on nets that the ECO timed
+from placement estimates and that detoured once routed, and the slew misses
+are SRAM BIST inputs of the east column. The ECO's detailed routing takes
+about five hours, most of it in a few tiles of the west strip where the BIST
+buses fan out (runs/r4-eco.rst).
 
 The clock tree is built in three regions below a trunk in the east strip
 (doc/specification.rst, section Clock tree). A single tree over the core
@@ -86,9 +86,10 @@ columns, and global routing showed hold misses of up to 2.5 ns. Run r3
 splits the clock gates by region and left one hold miss of 4 ps after its
 ECO.
 
-Not done: one uninterrupted `make signoff` from a clean checkout. The stages
-of r3 ran by stage targets in one work folder, and its fill, final report and
-GDS were run by hand after the ECO.
+Not done: one uninterrupted `make signoff` from a clean checkout to the
+sign-off report. Run r5 ran it on a clean checkout of commit adbb98e and
+matched r4 at every stage that it reached, but it was stopped in the ECO's
+detailed routing (runs/r4-eco.rst).
 
 The trial synthesis counted 70,126 cells with 15 product lanes and 58,899
 with 9, both about twice the estimate of 31,000, so `LANES` is 9. The rate is
