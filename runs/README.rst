@@ -254,6 +254,16 @@ and the standard-cell area.
      - 0 (router)
      - 3.50
      - r4-eco.rst
+   * - r6, make signoff from a clean checkout
+     - 4a1e279
+     - sign-off
+     - -0.945 (func, slow, extracted)
+     - -42.37
+     - +0.038
+     - 0
+     - 0 (DRC and LVS pass)
+     - 3.50, 1.10
+     - r6-signoff.rst
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).
