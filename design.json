@@ -6,6 +6,7 @@
     "rtl/ofe_align.sv",
     "rtl/ofe_bank.sv",
     "rtl/ofe_bist.sv",
+    "rtl/ofe_bist_band.sv",
     "rtl/ofe_clock_gate.sv",
     "rtl/ofe_datapath.sv",
     "rtl/ofe_divider.sv",

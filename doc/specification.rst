@@ -130,8 +130,9 @@ that load at that edge and the logic that works up to the next edge.
    * - a+8 to a+13
      - PL
      - The lanes form one product kind per cycle (xx, xy, yy, xt, yt) at all
-       nine positions, with the sum tree in two register stages. The five
-       sums are ready at a+13.
+       nine positions, with the sum tree in two register stages. Each lane
+       registers its own operand selection one cycle ahead. The five sums
+       are ready at a+13.
    * - a+13 to a+18
      - SV
      - Solver stage 1 forms det, Nu and Nv in turn on one fused a*b - c*d
@@ -697,7 +698,10 @@ BIST handover
 =============
 
 The BIST pins of the macros are wired to the bist_* ports through one
-register stage. A_DLY is tied to 1 and A_BIST_CLK is the core clock. The macro
+register stage. Each logic band has its own copy of that stage beside its
+four macros, and each band selects its bank's capture word for bist_dout, so
+only one 64-bit word a band reaches the output register. A_DLY is tied to 1
+and A_BIST_CLK is the core clock. The macro
 allows no access in the cycle before or after A_BIST_EN changes, and the
 handover is sequenced like a clear. Edge d below is the edge at which IN, HZ
 and the window stages are found empty, and edge f the edge at which bist_en
@@ -804,6 +808,14 @@ the flow settings (``OFE_CELL_AREA``). With the macros this gives a core of
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and leaves the outline as it is.
 
+One such change followed the sign-off report of run r6. The BIST input
+registers and read selection were copied into each band, because one stage
+beside the west strip drove all eight macros past their slew limit and
+gathered all 512 capture bits into one corner. The operand selection of the
+product lanes was registered in each lane, because the single copy fanned
+out across both bands and started the worst setup path. Neither changes a
+cycle at the ports.
+
 Macro placement
 ---------------
 
@@ -866,7 +878,9 @@ No region is planned above 60 % local density.
 
 The regions hold 1.09 mm2 of cells at 60 %, against 0.60 mm2 planned, which
 is about 33 % average density. Soft blockages keep the channel mouths clear.
-The per-region density is measured after placement.
+The per-region density is measured after placement. The placer's target
+density is 0.53, because global-route repair and the ECO add three to five
+points to the bands (run r6 ended at 60.2 % in the north band with 0.55).
 
 Pins
 ----
@@ -1043,8 +1057,10 @@ non-default rules are dropped first, because incremental global routing
 stopped with GRT-0183 after it had disabled some of them itself. Their wires
 are already routed and keep their spacing. The repaired
 nets are timed from placement estimates during the repair, so the stage can
-repeat the ECO on a fresh extraction (OFE_ECO_ROUNDS). One round is set,
-because a round of run r3 took 100 minutes, most of it in the router.
+repeat the ECO on a fresh extraction (OFE_ECO_ROUNDS). Two rounds are set.
+In run r6 one round ended near zero slack by its own timing, and sign-off
+then read -0.945 ns on nets that had detoured once routed. The second round
+sees those nets with their routed load.
 
 Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap cells placed
 after routing can break the Metal1 spacing to routed wires.

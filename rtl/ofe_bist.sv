@@ -18,9 +18,9 @@ module ofe_bist (
   output logic [7:0]  macro_men,
   output logic        macro_wen,
   output logic        macro_ren,
-  output logic [8:0]  macro_addr,
-  output logic [63:0] macro_din,
-  output logic [63:0] macro_bm,
+  output logic [8:0]  macro_addr [2],
+  output logic [63:0] macro_din [2],
+  output logic [63:0] macro_bm [2],
   output logic [63:0] bist_dout
 );
 
@@ -29,6 +29,7 @@ module ofe_bist (
   logic [2:0] select_access;
   logic [2:0] select_capture;
   logic [2:0] select_output;
+  logic [63:0] band_word [2];
 
   // Enables reach the macros only while BIST owns them
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,14 +64,30 @@ module ofe_bist (
       select_access <= bist_sel;
       select_capture <= select_access;
       select_output <= select_capture;
-      bist_dout <= capture[select_output];
+      bist_dout <= band_word[0] | band_word[1];
     end
   end
 
-  always_ff @(posedge bist_clk) begin
-    macro_addr <= bist_addr;
-    macro_din <= bist_din;
-    macro_bm <= bist_bm;
+  // Copy the input registers and the read selection into each band
+  // A single register stage beside the west strip could not drive all eight macros within their slew limit, and its
+  // read multiplexer gathered all 512 capture bits into one corner.
+  for (genvar band = 0; band < 2; band++) begin : g_band
+    ofe_bist_band #(
+      .BAND (band)
+    ) u_band (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (bist_switch | switch_delayed),
+      .bist_addr  (bist_addr),
+      .bist_din   (bist_din),
+      .bist_bm    (bist_bm),
+      .select     (select_output),
+      .capture    ({capture[4 * band + 3], capture[4 * band + 2], capture[4 * band + 1], capture[4 * band]}),
+      .macro_addr (macro_addr[band]),
+      .macro_din  (macro_din[band]),
+      .macro_bm   (macro_bm[band]),
+      .word       (band_word[band])
+    );
   end
 
 endmodule

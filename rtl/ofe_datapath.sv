@@ -69,16 +69,17 @@ module ofe_datapath #(
   ofe_lanes #(
     .LANES (LANES)
   ) u_lanes (
-    .clk   (clk),
-    .phase (stage[SUMS_CYCLE-1:LANE_CYCLE]),
-    .ix    (ix),
-    .iy    (iy),
-    .it    (it),
-    .sxx   (sxx),
-    .sxy   (sxy),
-    .syy   (syy),
-    .sxt   (sxt),
-    .syt   (syt)
+    .clk         (clk),
+    .phase       (stage[SUMS_CYCLE-1:LANE_CYCLE]),
+    .phase_early (stage[SUMS_CYCLE-2:LANE_CYCLE-1]),
+    .ix          (ix),
+    .iy          (iy),
+    .it          (it),
+    .sxx         (sxx),
+    .sxy         (sxy),
+    .syy         (syy),
+    .sxt         (sxt),
+    .syt         (syt)
   );
 
   ofe_solver u_solver (

@@ -7,6 +7,7 @@ module ofe_lanes #(
 ) (
   input  logic                      clk,
   input  logic [SLOT_CYCLES-1:0]    phase,
+  input  logic [SLOT_CYCLES-1:0]    phase_early,
   input  logic [POSITIONS-1:0][9:0] ix,
   input  logic [POSITIONS-1:0][9:0] iy,
   input  logic [POSITIONS-1:0][6:0] it,
@@ -24,7 +25,7 @@ module ofe_lanes #(
     logic unused_phase;
 
     // Only the first row needs marking, where the running sum restarts
-    assign unused_phase = ^phase[SLOT_CYCLES-1:1];
+    assign unused_phase = ^{phase[SLOT_CYCLES-1:1], phase_early};
 
     for (genvar kind = 0; kind < 5; kind++) begin : product
       localparam bit SQUARE = (kind == 0 || kind == 2);
@@ -149,19 +150,26 @@ module ofe_lanes #(
     logic [3:0]                  phase_q;
     logic [2:0][22:0]            sum_q;
     logic [19:0]                 sxt_q;
-    logic                        a_is_iy;
-    logic                        b_is_ix;
-    logic                        b_is_iy;
+    logic                        unused_early;
 
-    // Operand choice for the product of this cycle
-    assign a_is_iy = phase[2] | phase[4];
-    assign b_is_ix = phase[0];
-    assign b_is_iy = phase[1] | phase[2];
+    assign unused_early = phase_early[3];
 
     for (genvar position = 0; position < 9; position++) begin : lane
       logic [9:0]       a;
       logic [9:0]       b;
       logic [5:0][22:0] lane_rows;
+      logic             a_is_iy;
+      logic             b_is_ix;
+      logic             b_is_iy;
+
+      // Choose the operands of the next cycle's product, one copy a lane
+      // A single copy fanned out to all nine lanes across both bands and started the worst setup path.
+      (* keep *)
+      always_ff @(posedge clk) begin
+        a_is_iy <= phase_early[2] | phase_early[4];
+        b_is_ix <= phase_early[0];
+        b_is_iy <= phase_early[1] | phase_early[2];
+      end
 
       assign a = a_is_iy ? iy[position] : ix[position];
       assign b = b_is_ix ? ix[position] : b_is_iy ? iy[position] : {{3{it[position][6]}}, it[position]};

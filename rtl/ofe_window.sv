@@ -129,9 +129,9 @@ module ofe_window (
   logic [7:0]  bist_macro_men;
   logic        bist_macro_wen;
   logic        bist_macro_ren;
-  logic [8:0]  bist_macro_addr;
-  logic [63:0] bist_macro_din;
-  logic [63:0] bist_macro_bm;
+  logic [8:0]  bist_macro_addr [2];
+  logic [63:0] bist_macro_din [2];
+  logic [63:0] bist_macro_bm [2];
   logic [63:0] capture [8];
   logic [47:0] aged [8];
 
@@ -213,9 +213,9 @@ module ofe_window (
       .bist_men         (bist_macro_men[b]),
       .bist_wen         (bist_macro_wen),
       .bist_ren         (bist_macro_ren),
-      .bist_addr        (bist_macro_addr),
-      .bist_din         (bist_macro_din),
-      .bist_bm          (bist_macro_bm),
+      .bist_addr        (bist_macro_addr[b / 4]),
+      .bist_din         (bist_macro_din[b / 4]),
+      .bist_bm          (bist_macro_bm[b / 4]),
       .aged             (aged[b]),
       .capture          (capture[b]),
       .stale            (stale[b])
