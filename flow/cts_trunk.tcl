@@ -116,5 +116,48 @@ dict for {region region_net} $region_nets {
         }
     }
 }
-global_connect
 puts "cts_trunk: $copies clock gate copies for flops in other regions"
+
+# Move each clock gate to the register nearest the centre of its registers
+# The placer leaves a gate beside the logic of its enable. In run r7 that put gates up to 760 um from their registers,
+# and at global route the wire from a gate to the root buffer of its subtree took up to 1.6 ns, which broke hold by
+# 2.85 ns. Macro clock pins do not count, since a gate cannot stand on a macro.
+set reach [expr {$::env(OFE_CLOCK_GATE_REACH) * $dbu}]
+set moved 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend sinks [[$iterm getInst] getLocation]
+    }
+    if {![llength $sinks]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign $sink x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    set nearest [lindex $sinks 0]
+    set nearest_distance inf
+    foreach sink $sinks {
+        lassign $sink x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $sink
+            set nearest_distance $distance
+        }
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    lassign $nearest x y
+    if {abs($gate_x - $x) + abs($gate_y - $y) <= $reach} continue
+    $gate setLocation $x $y
+    incr moved
+}
+global_connect
+puts "cts_trunk: $moved clock gates moved next to their registers"

@@ -9,6 +9,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(OFE_FLOW)/cts_trunk.tcl
 export OFE_CLOCK_TRUNK_CELL = sg13g2_buf_16
+export OFE_CLOCK_GATE_REACH = 50
 export POST_CTS_TCL = $(OFE_FLOW)/cts.tcl
 export OFE_CTS_SDC = $(OFE_ROOT)/constraints/ofe_func.sdc
 export OFE_MACRO_CLOCK_LEAD = 0.6
