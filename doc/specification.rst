@@ -801,20 +801,20 @@ outline and the sizes below grow beyond the planned values. The flow computes
 the outline from the cell area of the synthesized netlist with the formulas
 above, and the outline is fixed at RTL freeze.
 
-RTL freeze was declared at commit bcacf7e, the last change to rtl/. The
-synthesized cell area of that RTL without buffers, 755,382 um2, is fixed in
-the flow settings (``OFE_CELL_AREA``). With the macros this gives a core of
-2,289.12 x 1,527.12 um (aspect 1.499) and a die of 2,309.28 x 1,549.80 um.
-A later change to the RTL needs a reason from a report, a review or a failing
-test, and leaves the outline as it is.
+RTL freeze was declared at commit bcacf7e. The synthesized cell area of that
+RTL without buffers, 755,382 um2, is fixed in the flow settings
+(``OFE_CELL_AREA``). With the macros this gives a core of 2,289.12 x
+1,527.12 um (aspect 1.499) and a die of 2,309.28 x 1,549.80 um. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and leaves the outline as it is.
 
-One such change followed the sign-off report of run r6. The BIST input
-registers and read selection were copied into each band, because one stage
-beside the west strip drove all eight macros past their slew limit and
-gathered all 512 capture bits into one corner. The operand selection of the
-product lanes was registered in each lane, because the single copy fanned
-out across both bands and started the worst setup path. Neither changes a
-cycle at the ports.
+One such change, commit a7625de, followed the sign-off report of run r6. The
+BIST input registers and read selection were copied into each band, because
+one stage beside the west strip drove all eight macros past their slew limit
+and gathered all 512 capture bits into one corner. The operand selection of
+the product lanes was registered in each lane, because the single copy
+fanned out across both bands and started the worst setup path. Neither
+changes a cycle at the ports.
 
 Macro placement
 ---------------
@@ -944,7 +944,11 @@ the three roots stays in the east strip, and each band's tree reaches its
 part of the west strip along the band and down the strip. A clock gate whose
 flops lie in more than one region gets a copy in each further region, with
 the same enable and test enable, so that no gated tree crosses a column.
-After the trees are built, delay cells ahead of the region roots would bring
+Every clock gate that stands more than 50 um from the register nearest the
+centre of its registers is then moved onto that register, and detailed
+placement legalizes it. The placer leaves a gate beside the logic of its
+enable, and in run r7 that was up to 760 um from its registers, where global
+routing made the wire to the subtree's root buffer 1.6 ns long. After the trees are built, delay cells ahead of the region roots would bring
 every region's mean flop arrival to within half a delay cell of the latest
 one. The macro clocks are never gated. Other clock gates are sg13g2_slgcp_1
 with SCE tied to scan_en.
