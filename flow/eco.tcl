@@ -62,7 +62,8 @@ global_route -start_incremental
 # Drive every net that breaks a slew or capacitance limit from a stronger buffer
 # These nets run between the bands and detour round the macro columns, so their routed load is up to three times
 # what the placement estimate of repair_design sees, and it leaves them alone. A buffer driver is replaced by the
-# next larger one, and any other driver gets a buffer beside it.
+# next larger one, and any other driver gets a buffer beside it. Macro outputs are left to repair_design, since a
+# buffer cannot stand at a macro pin.
 set violations $::env(RESULTS_DIR)/5_5_eco_violations.rpt
 report_check_types -max_slew -max_capacitance -violators > $violations
 set stream [open $violations]
@@ -76,13 +77,16 @@ foreach line [split [read $stream] "\n"] {
     }
 }
 close $stream
+# The buffer is made by hand, because insert_buffer stopped with EST-0104 (inconsistent parasitics state) on
+# extracted nets in run r7.
+set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
 set swapped 0
 set inserted 0
 dict for {name net} $drivers {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_buf_16"} continue
+    if {$master eq "sg13g2_buf_16" || [[$inst getMaster] isBlock]} continue
     if {[string match "sg13g2_buf_*" $master]} {
         set stronger [expr {$master eq "sg13g2_buf_8" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
         $inst swapMaster [[ord::get_db] findMaster $stronger]
@@ -90,12 +94,18 @@ dict for {name net} $drivers {
         continue
     }
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name eco_drive_$inserted \
-        -net_name eco_drive_net_$inserted
+    set buffer [odb::dbInst_create $block $drive_master eco_drive_$inserted]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set driven_net [$iterm getNet]
+    set drive_net [odb::dbNet_create $block eco_drive_net_$inserted]
+    $iterm disconnect
+    $iterm connect $drive_net
+    [$buffer findITerm A] connect $drive_net
+    [$buffer findITerm X] connect $driven_net
     incr inserted
 }
+global_connect
 puts "eco: [dict size $drivers] drivers, $swapped buffers made stronger, $inserted buffers inserted"
 
 # Buffer clock gates that drive distant registers
@@ -117,17 +127,19 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
         set far [expr {max($far, $distance)}]
     }
     if {$far <= $reach} continue
-    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    set buffer [insert_buffer -net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]] \
-        -buffer_cell sg13g2_buf_8 -location $location -buffer_name eco_clock_$buffered -net_name eco_clock_net_$buffered]
-    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            [$iterm getNet] setSigType CLOCK
-        }
-    }
+    set buffer [odb::dbInst_create $block $drive_master eco_clock_$buffered]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block eco_clock_net_$buffered]
+    $gate_net setSigType CLOCK
+    $output disconnect
+    $output connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $net
     puts "eco: clock gate [get_full_name $gate] drives [format %.1f [expr {$far / double([$block getDbUnitsPerMicron])}]] um, buffered"
     incr buffered
 }
+global_connect
 
 # Repair slew and capacitance, then setup, then hold
 # The slew margin covers the typical corner, where the macros' inputs allow 0.476 ns against 0.595 ns at the slow
