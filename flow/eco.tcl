@@ -141,6 +141,14 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
 }
 global_connect
 
+# Time the edited layout again before the repair
+# The edits above were made outside the resizer, and the resizer refuses to start while nets wait for new
+# parasitics (EST-0104). Every net is estimated again, and the extraction is read back over the unchanged ones.
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract.spef
+}
+
 # Repair slew and capacitance, then setup, then hold
 # The slew margin covers the typical corner, where the macros' inputs allow 0.476 ns against 0.595 ns at the slow
 # corner. Buffer removal is left out so that the drivers above stay. Hold is repaired at up to OFE_ECO_HOLD_REPAIRS
