@@ -1061,10 +1061,18 @@ non-default rules are dropped first, because incremental global routing
 stopped with GRT-0183 after it had disabled some of them itself. Their wires
 are already routed and keep their spacing. The repaired
 nets are timed from placement estimates during the repair, so the stage can
-repeat the ECO on a fresh extraction (OFE_ECO_ROUNDS). Two rounds are set.
-In run r6 one round ended near zero slack by its own timing, and sign-off
-then read -0.945 ns on nets that had detoured once routed. The second round
-sees those nets with their routed load.
+repeat the ECO on a fresh extraction (OFE_ECO_ROUNDS). In run r6 one round
+ended near zero slack by its own timing, and sign-off then read -0.945 ns on
+nets that had detoured once routed, which a second round would see with
+their routed load. One round is set, because a round takes over an hour.
+
+The ECO makes its drive and clock-gate buffers itself rather than through
+insert_buffer, which stopped with EST-0104 (inconsistent parasitics state)
+on the extracted layout. Because the resizer then refuses to start while
+edited nets wait for parasitics, every net is estimated again from
+placement after these edits, and the extraction is read back, so that only
+the nets made by the ECO are timed from placement. Macro outputs are left to repair_design, since a
+buffer cannot stand at a macro pin.
 
 Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap cells placed
 after routing can break the Metal1 spacing to routed wires.
