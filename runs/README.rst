@@ -264,6 +264,46 @@ and the standard-cell area.
      - 0 (DRC and LVS pass)
      - 3.50, 1.10
      - r6-signoff.rst
+   * - r7, first attempt (clock gates where placed)
+     - 28acc01
+     - global route (stopped in detailed route)
+     - -0.62
+     - -3.71
+     - -2.85
+     - 0
+     - not routed
+     - 3.50
+     - r7-grt.rst
+   * - r7, clock gates beside their registers
+     - d779272
+     - global route
+     - -0.51
+     - -1.69
+     - -0.13
+     - 0
+     - not routed
+     - 3.50
+     - r7-grt.rst
+   * - r7, detailed route (before the ECO)
+     - d779272
+     - detailed route
+     - -0.300 (ECO's own, slow)
+     - not reported
+     - -0.239 slow, -0.069 fast
+     - 0
+     - 0 (router)
+     - 3.50
+     - r7-signoff.rst
+   * - r7, make signoff (ECO, GDS, sign-off)
+     - 28acc01 (synthesis to placement), d779272 (layout), 5e3415a (ECO)
+     - sign-off
+     - -0.810 (func, slow, extracted)
+     - -20.24
+     - +0.006
+     - 0
+     - 0 (DRC and LVS pass)
+     - 3.50, 1.09
+     - r7-signoff.rst
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).

@@ -11,9 +11,9 @@ Slice length, threshold, clear and status sit behind AXI4-Lite. The design is
 described in doc/specification.rst, its ports and registers in
 doc/interface.rst, and the review of its plan in doc/design_review.rst.
 
-![Routed layout of run r4: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r7: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r4 (runs/r4-eco.rst), drawn by
+The picture is the final layout of run r7 (runs/r7-signoff.rst), drawn by
 `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
@@ -21,61 +21,65 @@ Fill and diodes are left out.
 
 RTL freeze was declared at commit bcacf7e. The outline is fixed from that
 RTL's synthesized area (`OFE_CELL_AREA`): core 2,289.12 x 1,527.12 um, die
-2,309.28 x 1,549.80 um.
+2,309.28 x 1,549.80 um. One later RTL change, commit a7625de, has its reason
+in run r6's sign-off report: the BIST registers and read selection are copied
+into each band, and the product lanes register their own operand selection
+(doc/specification.rst, section Floorplan). No port cycle changed.
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r6 (runs/r6-signoff.rst): one
-`make signoff` on a clean checkout of commit 4a1e279, from the sources to
-GDS, the hand-off views and the full sign-off report. Figures marked "bench"
-come from the sign-off command's bench check on the frozen RTL, bcacf7e. No
-run is signed off.
+Layout and sign-off figures come from run r7 (runs/r7-signoff.rst): `make
+signoff` in one build folder that started from a clean clone of commit
+28acc01 and redid the stages from the clock tree on after fixes, ending at
+commit 5e3415a. Figures marked "bench" come from the sign-off command's bench
+check on the RTL of commit a7625de. No run is signed off.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.945 slow (153 endpoints), +1.509 typ, +2.448 fast; shift: +25.48 slow, +27.16 typ, +28.10 fast | r6 sign-off | open (signoff/pending) |
-| hold, every mode and corner | 0 ns | func and shift: +0.219 slow, +0.110 typ, +0.038 fast | r6 sign-off | met |
-| slew, capacitance, fanout | Liberty limits | 11 slew misses at SRAM BIST inputs (1.518 ns against 0.595 ns), 37 capacitance misses at slow (328 fF against 300 fF) | r6 sign-off | open |
-| clock slew | 150 ps | clocks check passes | r6 sign-off | met |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass; port skew passes | r6 sign-off | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r6 sign-off | met |
-| routing, antennas | clean | no open or short, antenna check passes | r6 sign-off | met |
-| static IR drop per rail | 3 % | ir check passes at 69.04 mW; r3: 0.097 % VDD, 0.094 % VSS, 300 and 310 feed points | r6 and r3 sign-off | met |
-| sustained rate | 3 cycles an event (15 lanes) | 5 cycles an event (9 lanes) | bench workload, bcacf7e | open: 9 lanes chosen by the trial count |
-| clustered rate | 5 cycles an event (15 lanes), 8 (9 lanes) | 5 | bench clustered, bcacf7e | met |
-| latency, acceptance to flow record | 32 cycles | 30 | bench workload, bcacf7e | met |
-| no event lost or reordered under stall | none | none in 12 runs | bench, bcacf7e | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r6 sign-off | met |
-| placed cells | about 31,000 | 61,954 synthesized; in the final layout without fill, 79,077 cells that the ECO left unchanged and the cells it added or resized | r6 | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 %; standard cells 1.0989 mm2 | r6 | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r6 | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.17 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r6 | met |
-| full scan with clock gating | full | 5,658 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r6 | met |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.810 slow (86 endpoints), +1.623 typ, +2.432 fast; shift: +25.48 slow, +27.22 typ, +28.08 fast | r7 sign-off | open (signoff/pending) |
+| hold, every mode and corner | 0 ns | func: +0.119 slow, +0.072 typ, +0.006 fast; shift: +0.119, +0.072, +0.016 | r7 sign-off | met |
+| slew, capacitance, fanout | Liberty limits | 4 slew misses at slow (one SRAM BIST input, 0.690 ns against 0.595 ns), 36 capacitance misses at slow (28 at SRAM outputs, worst 528 fF against 300 fF) | r7 sign-off | open |
+| clock slew, port skew | 150 ps, 0.5 ns | 193 ps at typ on 3 clock pins; port skew 0.515 ns on 3 output registers | r7 sign-off | open (signoff/pending) |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r7 sign-off | met |
+| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r7 sign-off | met |
+| routing, antennas | clean | no open or short, antenna check passes | r7 sign-off | met |
+| static IR drop per rail | 3 % | ir check passes at 70.05 mW; r3: 0.097 % VDD, 0.094 % VSS, 300 and 310 feed points | r7 and r3 sign-off | met |
+| sustained rate | 3 cycles an event (15 lanes) | 5 cycles an event (9 lanes) | bench workload, a7625de | open: 9 lanes chosen by the trial count |
+| clustered rate | 5 cycles an event (15 lanes), 8 (9 lanes) | 5 | bench clustered, a7625de | met |
+| latency, acceptance to flow record | 32 cycles | 30 | bench workload, a7625de | met |
+| no event lost or reordered under stall | none | none in 12 runs | bench, a7625de | met |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r7 sign-off | met |
+| placed cells | about 31,000 | 62,060 synthesized | r7 | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.093 mm2 in the final layout | r7 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r7 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (5.65 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r7 | met |
+| full scan with clock gating | full | 5,822 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r7 | met |
 | no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | every IN, HZ and tracker register reached in one period, no exception; worst slack -0.160 ns | make stall-check, r6 | open (timing) |
-| region density (design review R9) | 60 % | north band 60.2 % | make density-check, r6 final | open by 0.2 % |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r6 sign-off and CI | met |
-| line and branch coverage over all runs | 90 % | 99.3 % lines, 99.3 % branches, no exclusions | signoff coverage in CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` within `make signoff` | r6 | built, not from a signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, electrical and goals open; clocks and record failed on that commit's pending list and figure record | r6 sign-off | open |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | every IN, HZ and tracker register reached in one period, no exception; worst slack -0.246 ns at a bank clock-gate enable | make stall-check, r7 | open (timing) |
+| region density (design review R9) | 60 % | north band 59.0 %, south band 58.4 % | make density-check, r7 final | met |
+| mutants caught | 26 of 30, 14 of 20 | mutants check passes (30 of 30 and 20 of 20 in r6) | r7 sign-off and CI | met |
+| line and branch coverage over all runs | 90 % | coverage check passes; 99.3 % lines and branches measured at bcacf7e, no exclusions | r7 sign-off and CI | met |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` within `make signoff` | r7 | built, not from a signed-off layout |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, electrical and goals open; clocks failed on two new items, now listed | r7 sign-off | open |
 
 ## Status
 
-One `make signoff` on a clean checkout (run r6, commit 4a1e279) took the
-block from the sources to GDS, the hand-off views and the full sign-off
-report in about 3 h 12 min on 10 threads. DRC, LVS, routing, antennas,
-parasitics, IR drop, power, hold in every mode and corner, the clock tree
-and every functional check pass. Setup at the slow corner misses by 0.945 ns
-on 153 endpoints, and 11 slew and 37 capacitance limits are missed. Every
-miss is listed in signoff/pending with its figure. runs/signoff.csv holds
-the figures recorded by run r4's sign-off.
+Run r7 took the block from the sources to GDS, the hand-off views and the
+full sign-off report. DRC, LVS, routing, antennas, parasitics, IR drop,
+power, hold in every mode and corner, region density and every functional
+check pass. Setup at the slow corner misses by 0.810 ns on 86 endpoints
+(r6: 0.945 ns on 153), 4 slew and 36 capacitance limits are missed, and the
+clocks check fails on 3 clock pins at 193 ps of slew and 3 port registers at
+0.515 ns of skew. Every miss is listed in signoff/pending with its figure,
+and runs/signoff.csv holds r7's recorded figures.
 
-The remaining setup and capacitance misses are on nets that the ECO timed
-from placement estimates and that detoured once routed. The slew misses are
-SRAM BIST inputs of bank 4, beside the corner of the west strip where one
-BIST register stage drives all eight macros and the BIST read multiplexer
-gathers the read data of every bank. That corner is also where the detailed
-router spends most of its iterations (runs/r6-signoff.rst).
+The worst setup path and the stall check now end at the enable of a bank
+clock gate. Since r7 the clock stage moves every clock gate next to its
+registers, because a gate left beside its enable logic drove a 760 um wire
+into its subtree and broke hold by 2.85 ns at global route
+(runs/r7-grt.rst). The enable nets are long instead. The placer also does not
+keep the per-band BIST registers in their band. Most capacitance misses are
+SRAM outputs that the ECO leaves to repair_design.
 
 The clock tree is built in three regions below a trunk in the east strip
 (doc/specification.rst, section Clock tree). A single tree over the core
@@ -83,9 +87,6 @@ could not be routed as estimated: its branches had to go round the macro
 columns, and global routing showed hold misses of up to 2.5 ns. Run r3
 splits the clock gates by region and left one hold miss of 4 ps after its
 ECO.
-
-Not done: the picture above is r4's final layout, which equals r6's up to
-the ECO. No `make final-image` was run on r6.
 
 The trial synthesis counted 70,126 cells with 15 product lanes and 58,899
 with 9, both about twice the estimate of 31,000, so `LANES` is 9. The rate is
