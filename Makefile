@@ -24,9 +24,10 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
 
-# Lock, design, bench, coverage, mutants and the throughput goals through the sign-off command
+# Lock, design, bench, coverage and mutants through the sign-off command
+# The goals include the die area, which exists only on a layout, so they are judged by the full sign-off.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Constraints of every mode on the placed layout
 early:

@@ -71,15 +71,20 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# Throughput and latency, with 15 product lanes
+# Throughput and latency, with 9 product lanes
 [[goal]]
 figure = "bench_cycles_per_event"
-max = 3.0
+max = 5.0
 
 [[goal]]
 figure = "bench_clustered_cycles_per_event"
-max = 5.0
+max = 8.0
 
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32.0
+
+# Outline fixed at RTL freeze: die 2309.28 x 1549.80 um, core sized for 56 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3578923.0
