@@ -118,6 +118,8 @@ module ofe_tb;
   int unsigned events_accepted = 0;
   int unsigned records_checked = 0;
   int unsigned records_dropped_by_reset = 0;
+  int unsigned records_expected = 0;
+  int unsigned records_in_order = 0;
 
   // Output side
   int ready_percent = 100;
@@ -137,6 +139,9 @@ module ofe_tb;
   int unsigned last_any_accept = 0;
   int unsigned held_events = 0;
   int unsigned held_cycles = 0;
+  int unsigned stall_cycles = 0;
+  int unsigned pace_cycles = 0;
+  int unsigned sweep_wait_cycles = 0;
   bit pending_clear_in_reset = 1'b0;
 
   // AXI side
@@ -183,6 +188,10 @@ module ofe_tb;
     $display("events accepted %0d, records checked %0d, dropped by reset %0d, BIST reads %0d, cycles %0d",
              events_accepted, records_checked, records_dropped_by_reset, bist_reads, cycle);
     $display("events held past their slot %0d, for %0d cycles in all", held_events, held_cycles);
+    $display("records expected %0d, in order %0d, dropped by reset %0d, outstanding %0d", records_expected,
+             records_in_order, records_dropped_by_reset, expect_record.size());
+    $display("edges with evt_valid high and evt_ready low: stall %0d, slot pace %0d, sweep wait %0d", stall_cycles,
+             pace_cycles, sweep_wait_cycles);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
@@ -282,6 +291,8 @@ module ofe_tb;
     if (record !== expect_record[0]) begin
       fail($sformatf("record %0d from case line %0d: got %016h (%s), expected %016h (%s)", records_checked,
                      expect_line[0], record, describe(record), expect_record[0], describe(expect_record[0])));
+    end else begin
+      records_in_order++;
     end
     latency = cycle + 1 - expect_edge[0];
     if (expect_measured[0] && latency > max_latency) max_latency = latency;
@@ -363,6 +374,13 @@ module ofe_tb;
     $display("case %s: %0d lines", test_name, lines.size());
   endtask
 
+  // Sort a refused edge: before the event's slot, past it, or in the wait for a sweep
+  function automatic void count_refused_edge(input int unsigned earliest);
+    if (min_accept_edge != 0) sweep_wait_cycles++;
+    else if (cycle + 1 < earliest) pace_cycles++;
+    else stall_cycles++;
+  endfunction
+
   // Event input
   task automatic send_event(input logic [31:0] event_data, input logic [63:0] record, input bit has_record);
     int unsigned accept_edge;
@@ -373,7 +391,10 @@ module ofe_tb;
     evt_data = event_data;
     earliest = cycle + 1;
     if (last_any_accept + SLOT_CYCLES > earliest) earliest = last_any_accept + SLOT_CYCLES;
-    while (evt_ready !== 1'b1) @(negedge clk);
+    while (evt_ready !== 1'b1) begin
+      count_refused_edge(earliest);
+      @(negedge clk);
+    end
     accept_edge = cycle + 1;
     if (accept_edge < min_accept_edge)
       fail($sformatf("event accepted %0d cycles after %s, before a %0d-word sweep could finish",
@@ -387,6 +408,7 @@ module ofe_tb;
     min_accept_edge = 0;
     last_any_accept = accept_edge;
     if (has_record) begin
+      records_expected++;
       expect_record.push_back(record);
       expect_edge.push_back(accept_edge);
       expect_line.push_back(line_number);

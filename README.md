@@ -155,7 +155,7 @@ stage is redone only when a file that it reads changes.
 | tests/cases/ | generated cases and expected records |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | OpenROAD-flow-scripts settings by stage and the project's own Tcl hooks |
-| scripts/ | floorplan, density, stall and feed point scripts, cell count by unit |
+| scripts/ | floorplan, density, stall and feed point scripts, cell count by unit, bench record by run |
 | sim/ | four-state reset simulation and scan shift simulation |
 | signoff/ | sign-off configuration, locked limits, feed points and open items |
 | runs/ | run table and records |
