@@ -16,14 +16,13 @@ and returns each flow record 30 cycles after it accepted the event when
 flow_ready is held high. Records leave in the order in which their events
 were accepted, and no event is lost or reordered under back-pressure.
 
-Every rate in this document is that of nine lanes. The goal of one event
-every three cycles (38.3 Mevents/s) needs 15 lanes and is not met. Trial
+Every rate in this document is that of nine lanes. Trial
 synthesis of the whole block with the flow's own synthesis script counted
 70,126 cells with 15 lanes and 58,899 cells with nine, both including the
 eight macros. Both are far above the planned 31,000 cells, and nine lanes
 come nearest. The requirements accept nine lanes when the trial comes in
-high, with goals of five cycles an event on a conflict-free trace, eight on a
-clustered trace and 32 cycles of latency.
+high, and the goals are then five cycles an event on a conflict-free trace
+(23 Mevents/s), eight on a clustered trace and 32 cycles of latency.
 
 .. list-table:: Measured rates (testbench, nine lanes)
    :header-rows: 1
@@ -390,6 +389,17 @@ slice. A gap longer than 65535 ticks is not visible. L = 0 makes each event
 start a new slice (k = 2). All windows then read zero, all records are
 flagged, and the tag window of the hazard unit (rule d) holds events often,
 because each event advances the tag by two.
+
+The advance k is registered one edge ahead of the issue, from the L of that
+edge, while the update uses the L of the issue edge. A SLICE_LEN write whose
+new value reaches the clk domain at exactly that edge therefore gives one
+event the advance of the old length and, for k = 1, a slice start moved by
+the new length (see the interface description, section When a new value takes effect).
+The slices after it follow from that start. The RTL's assertion that the
+registered advance equals the advance at the issue fails in that case, and
+no bench run writes SLICE_LEN at that edge. Write SLICE_LEN while no event
+is in flight, or follow it with a clear, if every slice must follow one
+length.
 
 The reference model counts slices without bound (the sum of k). In it an entry
 written in slice s reads as stored in slice s, shifted in slice s+1 and zero
@@ -878,6 +888,19 @@ No region is planned above 60 % local density.
 
 The regions hold 1.09 mm2 of cells at 60 %, against 0.60 mm2 planned, which
 is about 33 % average density. Soft blockages keep the channel mouths clear.
+
+Registers that talk only to macro pins are placed by rule before global
+placement. A flop whose D comes from a macro output, directly or through its
+load multiplexer, goes to that pin (the capture and scrub flops of each
+bank). A register whose Q drives only macro inputs goes to the centre of
+those inputs (the BIST input registers of each band, at the middle of their
+band, and the bank's enable and lane mask registers). Each is moved out of
+the macro and its halo into the nearest free row, fixed while the other
+cells are placed, and set free again for legalization and repair. In run r7
+the placer had pulled the capture flops of the east column towards the
+window align unit, so that 28 A_DOUT nets carried up to 79 fF against the
+macro's limit of 64 fF, and the BIST registers of each band spread over both
+bands and the west strip.
 The per-region density is measured after placement. The placer's target
 density is 0.53, because global-route repair and the ECO add three to five
 points to the bands (run r6 ended at 60.2 % in the north band with 0.55).
@@ -948,10 +971,22 @@ Every clock gate that stands more than 50 um from the register nearest the
 centre of its registers is then moved onto that register, and detailed
 placement legalizes it. The placer leaves a gate beside the logic of its
 enable, and in run r7 that was up to 760 um from its registers, where global
-routing made the wire to the subtree's root buffer 1.6 ns long. After the trees are built, delay cells ahead of the region roots would bring
-every region's mean flop arrival to within half a delay cell of the latest
-one. The macro clocks are never gated. Other clock gates are sg13g2_slgcp_1
-with SCE tied to scan_en.
+routing made the wire to the subtree's root buffer 1.6 ns long. The macro
+clocks are never gated. Other clock gates are sg13g2_slgcp_1 with SCE tied to
+scan_en.
+
+After the trees are built, the regions and the gated subtrees are balanced
+with delay cells (sg13g2_dlygate4sd3_1, sd2_1, sd1_1 and sg13g2_buf_8). The
+delay that each cell adds is measured once ahead of the first region root
+and once ahead of the first clock gate that needs one. Each region root is
+delayed towards the latest region's mean flop arrival by the cells whose
+delays bring the gap nearest zero, in two passes, because a delayed region
+can overtake the latest one. Each clock gate whose flops are reached more
+than 0.08 ns before the mean of its region is then delayed at its clock pin
+in the same way. In run r7 a single 0.70 ns cell went in ahead of the south root for a
+gap of 0.24 ns, so the south band was clocked 0.66 ns after the north band,
+and 65 of the 86 setup misses at sign-off ran from south registers into
+north ones.
 
 A tree built over the whole core met timing with placement parasitics, but
 global routing had to take its north-south branches round the macro
@@ -959,6 +994,15 @@ columns, which delayed some leaves by more than 2 ns and gave hold misses of
 2.4 ns at the fast corner. A fourth region for the west strip, with its root
 in the east strip, gave a 1.6 mm branch that was 1.4 ns slower after global
 routing than estimated.
+
+Registers whose enable arrives late from far away keep the enable as a
+load multiplexer and get no clock gate: the record FIFO data (from the
+flow_ready port), the bank address registers and the scrubber's lane
+exclusion. The enables of the last two are formed from the issue decision
+across the bands. A gate's clock pin is reached before its flops and its
+enable setup is longer than a flop's, and in run r7 the worst setup path
+(-0.810 ns) and the stall check (-0.246 ns) ended at the enable of a bank
+address gate.
 
 The macros are clocked from taps about 0.6 ns earlier than their capture
 flops and address drivers. The margins at the slow corner, with 0.26 ns of
@@ -989,9 +1033,16 @@ s_axi_aclk and eight on clk.
 Routing
 =======
 
-Signal nets use Metal2 to Metal5. The macros block Metal1 to Metal4, so a net
-between the two bands crosses either in the channels beside the macro
-columns, on Metal2 and Metal4, or over a macro on Metal5. Global routing
+Signal nets use Metal2 to Metal5. The macros block Metal1 to Metal4, and
+Metal5 runs east to west, so a net between the two bands can cross only
+where no macro stands: in the west strip, in the 20 um channel between the
+two macro columns, or in the east strip, on Metal2 and Metal4. Metal5 over
+the macros carries nets east and west along a band and holds no buffers.
+The channel between the columns is the shortest crossing for the banks'
+words, which meet in the window align unit. It holds no cells, since the
+halos of both columns cover it, so a net crosses it unbuffered over
+402 um (two macro heights and the channel), and the soft blockages at its
+mouths keep room for the buffers that drive and receive it in the bands. Global routing
 keeps 30 % of the Metal2 and Metal3 tracks free for pin access and the
 detailed router, and 5 % of Metal4 and Metal5. A first setting that kept
 45 % and 35 % of Metal2 and Metal3 and 15 % above left too few vertical
@@ -1050,7 +1101,11 @@ because it plans buffers along a straight Steiner tree and the routed wire
 detours. A clock gate whose register sinks lie more than 50 um away gets an
 sg13g2_buf_8 beside it, because sg13g2_slgcp_1 is the only scan clock gate
 and drove one register 133 um away at 364 ps of clock slew at the typical
-corner (run r3, limit 150 ps). The ECO then repairs slew and capacitance with
+corner (run r3, limit 150 ps). A register clock pin whose slew exceeds
+0.15 ns at the slow corner, about 180 ps at the typical one, gets an
+sg13g2_buf_8 beside it that drives it alone. In run r7 three pins at the far
+end of a leaf buffer's wire read up to 193 ps at the typical corner. The ECO
+then repairs slew and capacitance with
 the margins of global routing, setup without removing buffers, and hold at up
 to 20 endpoints a pass. It legalizes the new and resized cells with every
 unchanged cell locked, so that legalization displaces nothing else (with all
@@ -1073,6 +1128,11 @@ edited nets wait for parasitics, every net is estimated again from
 placement after these edits, and the extraction is read back, so that only
 the nets made by the ECO are timed from placement. Macro outputs are left to repair_design, since a
 buffer cannot stand at a macro pin.
+
+Every repair may change a cell's footprint. The kit's platform settings
+allow only cells of the same footprint, which kept x1 gates driving nets of
+over 200 fF in run r7, while every repair in this flow is followed by
+legalization.
 
 Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap cells placed
 after routing can break the Metal1 spacing to routed wires.

@@ -90,11 +90,11 @@ foreach macro $macros {
 }
 estimate_parasitics -placement
 
-# Balance the clk regions
-# Each region below the trunk has a tree of its own, so delay cells go in ahead of the root buffer of every region
-# whose flops are reached early, while the remaining gap exceeds half of a cell's delay (OFE_CLOCK_DELAY_STEP at
-# first, then the last cell's). A delay cell drives only the root buffer, because one that drove the region's tree
-# was about 1 ns slow.
+# Balance the clk regions and the gated subtrees
+# Each region below the trunk has a tree of its own, and the tree builder balances gated against free branches
+# coarsely. In run r7 one delay cell of 0.70 ns went in ahead of the south root for a gap of 0.24 ns, so the south
+# band was clocked 0.66 ns after the north band, and 65 of the 86 setup misses ran from south registers into north
+# ones. Each cell of OFE_CLOCK_DELAY_CELLS is now measured, and the cells that leave the smallest gap are chosen.
 set block [ord::get_db_block]
 foreach bound {macro_right middle} {
     set ::ofe_$bound [[odb::dbIntProperty_find $block ofe_clock_$bound] getValue]
@@ -108,41 +108,173 @@ proc ofe_region_of {inst} {
     }
     return south
 }
-proc ofe_region_mean {region} {
+
+# Collect the flop clock pins of each region and of each clock gate
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::ofe_sram_master} continue
+    dict set clock_pins [sta::sta_to_db_inst $cell] $pin
+}
+set region_pins {}
+dict for {inst pin} $clock_pins {
+    dict lappend region_pins [ofe_region_of $inst] $pin
+}
+proc ofe_gate_pins {gate clock_pins} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $clock_pins $inst]} {
+                lappend pins [dict get $clock_pins $inst]
+            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $pins
+}
+proc ofe_mean_of {pins} {
     set total 0.0
-    set count 0
-    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] eq $::ofe_sram_master} continue
-        if {[ofe_region_of [sta::sta_to_db_inst $cell]] ne $region} continue
+    foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
     }
-    return [expr {$count ? $total / $count : 0.0}]
+    return [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]
 }
-set regions {north south east}
-set region_delays 0
-foreach region $regions {
-    dict set region_means $region [ofe_region_mean $region]
-    puts [format "cts: built tree, %s region flops %.3f ns" $region [dict get $region_means $region]]
+
+# Take a delay cell out and join its loads to its input net again
+proc ofe_remove_delay {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output_net [$iterm getNet]
+        }
+    }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
 }
-set latest [tcl::mathfunc::max {*}[dict values $region_means]]
-foreach region $regions {
-    set gap [expr {$latest - [dict get $region_means $region]}]
-    set step $::env(OFE_CLOCK_DELAY_STEP)
-    set cells 0
-    while {$gap > $step / 2 && $cells < 8} {
-        insert_buffer -buffer_cell $::env(OFE_CLOCK_DELAY_CELL) -load_pins [get_pins clk_trunk_$region/A] \
-            -buffer_name clk_${region}_delay$cells -net_name clk_${region}_delayed$cells
-        incr cells
-        incr region_delays
+
+# Measure the delay that each delay cell adds ahead of a load pin, for the flops behind it
+# Each estimate of the parasitics takes about 8 s, so every cell is measured once ahead of the first pin that needs
+# one, and the cells for the other pins are chosen from these delays.
+proc ofe_measure_cells {load_pin pins} {
+    set delays {}
+    set before [ofe_mean_of $pins]
+    foreach cell $::env(OFE_CLOCK_DELAY_CELLS) {
+        insert_buffer -buffer_cell $cell -load_pins $load_pin -buffer_name clk_trial -net_name clk_trial_out
         estimate_parasitics -placement
-        set last_gap $gap
-        set gap [expr {$latest - [ofe_region_mean $region]}]
-        set step [expr {$last_gap - $gap}]
+        dict set delays $cell [expr {[ofe_mean_of $pins] - $before}]
+        # The buffer name gets a number appended, so the new cell is found as the load pin's driver
+        ofe_remove_delay [[[[sta::sta_to_db_pin $load_pin] getNet] getFirstOutput] getInst]
+        puts [format "cts: %s delays %s by %.3f ns" $cell [get_full_name $load_pin] [dict get $delays $cell]]
     }
-    puts [format "cts: %s region flops at %.3f ns, %d delay cells, %.3f ns behind the latest" $region \
-        [ofe_region_mean $region] $cells $gap]
+    return $delays
+}
+
+# Insert the cells that bring a gap nearest zero, the best one first, while each leaves a smaller gap
+proc ofe_delay_by {load_pin prefix gap delays} {
+    set cells 0
+    while {$cells < 8} {
+        set best {}
+        dict for {cell delay} $delays {
+            if {![llength $best] || abs($gap - $delay) < abs($gap - [lindex $best 1])} {
+                set best [list $cell $delay]
+            }
+        }
+        if {![llength $best] || abs($gap - [lindex $best 1]) >= abs($gap)} break
+        insert_buffer -buffer_cell [lindex $best 0] -load_pins $load_pin -buffer_name ${prefix}_delay$cells \
+            -net_name ${prefix}_delay${cells}_out
+        set gap [expr {$gap - [lindex $best 1]}]
+        incr cells
+    }
+    return $cells
+}
+
+# Delay each region's root towards the latest region, twice, since a region can overtake the latest
+set regions {north south east}
+foreach region $regions {
+    puts [format "cts: built tree, %s region flops %.3f ns" $region [ofe_mean_of [dict get $region_pins $region]]]
+}
+set root_delays {}
+foreach pass {1 2} {
+    set latest [tcl::mathfunc::max {*}[lmap region $regions {ofe_mean_of [dict get $region_pins $region]}]]
+    foreach region $regions {
+        set pins [dict get $region_pins $region]
+        set gap [expr {$latest - [ofe_mean_of $pins]}]
+        if {$gap <= $::env(OFE_CLOCK_BALANCE_TOLERANCE)} continue
+        set root_pin [get_pins clk_trunk_$region/A]
+        if {![llength $root_delays]} {
+            set root_delays [ofe_measure_cells $root_pin $pins]
+        }
+        set cells [ofe_delay_by $root_pin clk_${region}_$pass $gap $root_delays]
+        puts [format "cts: pass %d, %s region %.3f ns behind the latest, %d delay cells" $pass $region $gap $cells]
+    }
+    estimate_parasitics -placement
+    foreach region $regions {
+        puts [format "cts: pass %d, %s region flops at %.3f ns" $pass $region \
+            [ofe_mean_of [dict get $region_pins $region]]]
+    }
+}
+
+# Find the clock gates whose flops are reached early
+set early {}
+foreach gate_cell [get_cells -filter "ref_name == $::env(OFE_CLOCK_GATE)" *] {
+    set gate [sta::sta_to_db_inst $gate_cell]
+    set pins [ofe_gate_pins $gate $clock_pins]
+    if {![llength $pins]} continue
+    set target [ofe_mean_of [dict get $region_pins [ofe_region_of $gate]]]
+    set gap [expr {$target - [ofe_mean_of $pins]}]
+    if {$gap > $::env(OFE_CLOCK_BALANCE_TOLERANCE)} {
+        lappend early [list $gate_cell $pins $gap]
+    }
+}
+puts "cts: [llength $early] clock gates reach their flops early"
+
+# Delay each early gated subtree to the mean of its region
+# A gate's clock pin is reached before the flops behind it, so its enable gains the same delay.
+set gate_delays {}
+set gate_cells 0
+set index 0
+foreach gate_entry $early {
+    lassign $gate_entry gate_cell pins gap
+    set clock_pin [get_pins -of_objects $gate_cell -filter "lib_pin_name == CLK"]
+    if {![llength $gate_delays]} {
+        set gate_delays [ofe_measure_cells $clock_pin $pins]
+    }
+    incr gate_cells [ofe_delay_by $clock_pin clk_gate$index $gap $gate_delays]
+    incr index
+}
+estimate_parasitics -placement
+set late 0
+foreach gate_entry $early {
+    lassign $gate_entry gate_cell pins
+    set gate [sta::sta_to_db_inst $gate_cell]
+    set gap [expr {[ofe_mean_of [dict get $region_pins [ofe_region_of $gate]]] - [ofe_mean_of $pins]}]
+    if {abs($gap) > $::env(OFE_CLOCK_BALANCE_TOLERANCE)} {
+        puts [format "cts: gate %s, %d flops, %.3f ns behind its region" [$gate getName] [llength $pins] $gap]
+        incr late
+    }
+}
+puts "cts: $gate_cells delay cells ahead of [llength $early] early clock gates, $late of them still off by more\
+    than $::env(OFE_CLOCK_BALANCE_TOLERANCE) ns"
+foreach region $regions {
+    puts [format "cts: balanced tree, %s region flops %.3f ns" $region [ofe_mean_of [dict get $region_pins $region]]]
 }
 
 # Delay the AXI clock root to the core clock insertion

@@ -59,6 +59,48 @@ foreach net [$block getNets] {
 # Nets made before this point get no global route, and run r4 kept four such nets unrouted.
 global_route -start_incremental
 
+# Put a buffer beside a pin, between the pin and its net
+# The buffer is made by hand, because insert_buffer stopped with EST-0104 (inconsistent parasitics state) on
+# extracted nets in run r7.
+proc eco_buffer {iterm name type} {
+    set block [ord::get_db_block]
+    set box [$iterm getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    set old_net [$iterm getNet]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType $type
+    $iterm disconnect
+    $iterm connect $new_net
+    if {[$iterm isOutputSignal]} {
+        [$buffer findITerm A] connect $new_net
+        [$buffer findITerm X] connect $old_net
+    } else {
+        [$buffer findITerm A] connect $old_net
+        [$buffer findITerm X] connect $new_net
+    }
+}
+
+# Buffer register clock pins at the far end of a tree leaf
+# Sign-off holds every register clock pin to 150 ps of slew at the typical corner, about 180 ps at the slow one. In
+# run r7 three pins read up to 193 ps at the typical corner, each at the far end of a leaf buffer's wire. Each pin
+# whose slow-corner slew exceeds OFE_ECO_CLOCK_SLEW on the extracted layout gets a buffer beside it that drives it
+# alone. The pins are found before any edit, while every net has its extracted parasitics.
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(OFE_ECO_CLOCK_SLEW)} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    puts "eco: clock pin [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns slew"
+    lappend sink_pins [sta::sta_to_db_pin $pin]
+}
+set sink_buffers 0
+foreach iterm $sink_pins {
+    eco_buffer $iterm eco_sink_$sink_buffers CLOCK
+    incr sink_buffers
+}
+puts "eco: $sink_buffers register clock pins buffered"
+
 # Drive every net that breaks a slew or capacitance limit from a stronger buffer
 # These nets run between the bands and detour round the macro columns, so their routed load is up to three times
 # what the placement estimate of repair_design sees, and it leaves them alone. A buffer driver is replaced by the
@@ -77,9 +119,6 @@ foreach line [split [read $stream] "\n"] {
     }
 }
 close $stream
-# The buffer is made by hand, because insert_buffer stopped with EST-0104 (inconsistent parasitics state) on
-# extracted nets in run r7.
-set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
 set swapped 0
 set inserted 0
 dict for {name net} $drivers {
@@ -93,16 +132,7 @@ dict for {name net} $drivers {
         incr swapped
         continue
     }
-    set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block $drive_master eco_drive_$inserted]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set driven_net [$iterm getNet]
-    set drive_net [odb::dbNet_create $block eco_drive_net_$inserted]
-    $iterm disconnect
-    $iterm connect $drive_net
-    [$buffer findITerm A] connect $drive_net
-    [$buffer findITerm X] connect $driven_net
+    eco_buffer $iterm eco_drive_$inserted SIGNAL
     incr inserted
 }
 global_connect
@@ -127,15 +157,7 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
         set far [expr {max($far, $distance)}]
     }
     if {$far <= $reach} continue
-    set buffer [odb::dbInst_create $block $drive_master eco_clock_$buffered]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set gate_net [odb::dbNet_create $block eco_clock_net_$buffered]
-    $gate_net setSigType CLOCK
-    $output disconnect
-    $output connect $gate_net
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm X] connect $net
+    eco_buffer $output eco_clock_$buffered CLOCK
     puts "eco: clock gate [get_full_name $gate] drives [format %.1f [expr {$far / double([$block getDbUnitsPerMicron])}]] um, buffered"
     incr buffered
 }

@@ -5,8 +5,13 @@ FLOW_CORES ?= 8
 FLOW_RTL ?= rtl
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ofe/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
+# The kit's platform file limits every repair to cells of the same footprint, which kept x1 gates on nets of over
+# 200 fF in run r7. Every repair is followed by legalization, so sizing is left free. The platform sets the variable
+# unconditionally, so it is given on the command line.
+FLOW_MATCH_CELL_FOOTPRINT = 0
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-    WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) OFE_RTL_DIR=$(abspath $(FLOW_RTL))
+    WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) OFE_RTL_DIR=$(abspath $(FLOW_RTL)) \
+    MATCH_CELL_FOOTPRINT=$(FLOW_MATCH_CELL_FOOTPRINT)
 ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM
 
 # Settings of the final stage, read by the ECO from the environment
@@ -15,9 +20,9 @@ include flow/settings/final.mk
 # Inputs of each stage
 FLOW_SYNTH_INPUTS = flow/config.mk flow/settings/synth.mk $(sort $(wildcard $(FLOW_RTL)/*.sv)) flow/synth.tcl \
     constraints/ofe_func.sdc
-FLOW_FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/outline.tcl flow/tracks.tcl flow/scan.tcl flow/macros.tcl \
+FLOW_FLOORPLAN_INPUTS = flow/flow.mk flow/settings/floorplan.mk flow/outline.tcl flow/tracks.tcl flow/scan.tcl flow/macros.tcl \
     flow/tapcell.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/settings/place.mk flow/scan_chains.tcl flow/pins.tcl
+FLOW_PLACE_INPUTS = flow/settings/place.mk flow/scan_chains.tcl flow/pins.tcl flow/place_anchors.tcl flow/place_release.tcl
 FLOW_CTS_INPUTS = flow/settings/cts.mk flow/cts_trunk.tcl flow/cts.tcl
 FLOW_GRT_INPUTS = flow/settings/route.mk flow/grt.tcl
 FLOW_FINAL_INPUTS = flow/settings/final.mk flow/extract.tcl flow/eco.tcl

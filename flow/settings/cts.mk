@@ -14,4 +14,6 @@ export POST_CTS_TCL = $(OFE_FLOW)/cts.tcl
 export OFE_CTS_SDC = $(OFE_ROOT)/constraints/ofe_func.sdc
 export OFE_MACRO_CLOCK_LEAD = 0.6
 export OFE_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
-export OFE_CLOCK_DELAY_STEP = 0.4
+# Region roots and early clock gates are delayed to within this of their target, longest cell first
+export OFE_CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8
+export OFE_CLOCK_BALANCE_TOLERANCE = 0.08
