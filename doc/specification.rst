@@ -842,25 +842,34 @@ macros. The west strip holds IN and HZ at mid-height and reaches both bands.
 The bands carry the captured words east, and the lanes, solver and divider
 fill the east halves of the bands. The east strip holds AL, GR and OUT.
 
-.. list-table:: Main sizes, planned
+.. list-table:: Main sizes, planned and at the frozen outline
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 36 20 22
 
    * - Size
      - Derivation
-     - Planned value
+     - Planned
+     - Frozen outline
+   * - Core
+     - (cell area + 8 x 150,102 um2) / 0.56, width 1.5 x height
+     - 2,190 x 1,460 um
+     - 2,289.12 x 1,527.12 um
    * - East strip width
-     - 2,190 - 150 (west strip) - 3 x 20 (halos) - 2 x 784.48
+     - core width - 150 (west strip) - 3 x 20 (halos) - 2 x 784.48
      - 411 um
+     - 510 um
    * - Band height
-     - (1,460 - 4 x 191.34) / 2, middle rows abutting
+     - (core height - 4 x 191.34 - 20 (middle channel)) / 2
      - 347 um between macro edges
+     - 371 um
    * - Band rows
-     - 347 - 2 x 20 (halos), 3.78 um rows
+     - band height - 2 x 20 (halos), 3.78 um rows
      - 307 um, 81 rows
+     - 331 um, 87 rows
    * - Band length
-     - 2,190 - 150 - 411
+     - core width - east strip
      - 1,629 um
+     - 1,779 um
 
 No region is planned above 60 % local density.
 
