@@ -8,7 +8,8 @@ include flow/flow.mk
 include sim/sim.mk
 include flow/views.mk
 
-.PHONY: all test ci model cases cases-check bench early signoff power-sources final-check density-check stall-check
+.PHONY: all test ci model cases cases-check bench early signoff power-sources final-check density-check stall-check \
+    view-check
 
 all: place
 
@@ -44,7 +45,7 @@ ci: test
 SIGNOFF_OUT = build/signoff/ofe
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
-OWN_CHECKS = scan_shift xcheck final-check density-check stall-check
+OWN_CHECKS = scan_shift xcheck final-check density-check stall-check view-check
 
 signoff: final views
 	set -o pipefail; status=0; \
@@ -75,3 +76,13 @@ density-check:
 # Stall timing from the hazard decision, on the final layout
 stall-check:
 	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) openroad -exit -no_splash -no_init scripts/check_stall.tcl
+
+# Hand-off views read back as the chip reads them
+# The outline is the die frozen at RTL freeze (doc/specification.rst, Floorplan).
+VIEW_CHECK_DIR ?= $(FLOW_WORK)/views
+view-check:
+	VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_CHECK_WORK=build/view-check VIEW_CHECK_DIE="2309.28 1549.80" \
+	    VIEW_CHECK_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    VIEW_CHECK_CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef VIEW_CHECK_TRACKS=flow/tracks.tcl \
+	    VIEW_CHECK_LIBERTY_slow="$(VIEWS_LIBERTY_slow)" VIEW_CHECK_LIBERTY_fast="$(VIEWS_LIBERTY_fast)" \
+	    openroad -exit -no_splash -no_init scripts/check_views.tcl

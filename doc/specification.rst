@@ -1174,7 +1174,13 @@ and then the project's own checks on the final layout:
    * - stall-check
      - The issue decision reaches every register that it holds within one
        clock period, with no timing exception on those paths.
+   * - view-check
+     - Reads the hand-off views back as the chip does: the abstract with the
+       kit's technology LEF, pin access in a test floorplan, and at each
+       corner the Liberty model alone against the netlist with its
+       parasitics, port by port.
 
 The block has one level, with no hardened partition inside it, so no flat
 timing across levels is needed. Its timing views are written for the level
-above, each corner in a session of its own.
+above, each corner in a session of its own. How to place, supply, clock and
+time the block in the chip is in doc/integration.rst.

@@ -72,11 +72,12 @@ $(VIEWS_DIR)/ofe.spef: $(VIEWS_DB) $(VIEWS_SOURCE) flow/views_spef.tcl
 	    $(VIEWS_OPENROAD) flow/views_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(@F).log || { rm -f $@; exit 1; }
 
 # Timing model of one corner, ofe_slow.lib or ofe_fast.lib
-$(VIEWS_DIR)/ofe_%.lib: $(VIEWS_DB) $(VIEWS_SOURCE) $(VIEWS_DIR)/ofe.spef constraints/ofe_func.sdc flow/views_model.tcl
+$(VIEWS_DIR)/ofe_%.lib: $(VIEWS_DB) $(VIEWS_SOURCE) $(VIEWS_DIR)/ofe.spef $(VIEWS_DIR)/ofe.v constraints/ofe_func.sdc \
+    flow/views_model.tcl
 	@mkdir -p $(VIEWS_LOGS)
-	@echo "views: $* timing model from $(VIEWS_DB), log $(VIEWS_LOGS)/$(@F).log"
+	@echo "views: $* timing model from $(VIEWS_DIR)/ofe.v, log $(VIEWS_LOGS)/$(@F).log"
 	@set -o pipefail; $(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=constraints/ofe_func.sdc \
-	    $(VIEWS_OPENROAD) flow/views_model.tcl 2>&1 | tee $(VIEWS_LOGS)/$(@F).log || { rm -f $@; exit 1; }
+	    $(VIEWS_STA) flow/views_model.tcl 2>&1 | tee $(VIEWS_LOGS)/$(@F).log || { rm -f $@; exit 1; }
 
 # Constraints of one mode, ofe_func.sdc or ofe_shift.sdc, then read back on the netlist
 # The read-back must give the same worst slack as the session that wrote them, and no warning.

@@ -1,12 +1,15 @@
 # Timing model at one corner
 
-# Load one corner's views and the layout
+# Load one corner's views, the netlist and its parasitics
 # A session holds a single corner, because with two loaded the fast model gets the slow clock-to-output delays.
+# The model is made from the netlist view rather than the layout, whose VDD and VSS ports would become plain input
+# pins of the model that the netlist lacks and the abstract declares as supply pins.
 set corner $::env(VIEWS_CORNER)
 foreach file $::env(VIEWS_LIBERTY_$corner) {
     read_liberty $file
 }
-read_db $::env(VIEWS_DB)
+read_verilog $::env(VIEWS_NETLIST)
+link_design ofe
 read_spef $::env(VIEWS_SPEF)
 
 # Read the functional constraints against the built tree, with scan held off

@@ -1,0 +1,589 @@
+=====================================
+Event optical flow engine integration
+=====================================
+
+ofe is a flat hard macro on IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist
+macros inside. It runs on a 115 MHz core clock (clk) and a 57.5 MHz AXI clock
+(s_axi_aclk) from the same source, takes its supply through TopMetal1 straps and
+leaves TopMetal2 to you. This note gives what you need to place, supply, clock
+and time the block in the chip. The ports and registers are specified in
+doc/interface.rst and the design in doc/specification.rst.
+
+Every figure below comes from run r7 (runs/r7-signoff.rst), whose layout is
+that of commit 5e3415a, unless its table says otherwise. Run r7 is not signed
+off (README.md). A later run replaces the figures table by table.
+
+
+Outline and pins
+================
+
+Place the block in orientation R0 (N). The abstract declares no symmetry, and
+the pin edges below hold only in that orientation.
+
+.. list-table:: Outline (run r7)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die (LEF SIZE)
+     - 2,309.28 x 1,549.80 um, origin at the lower left corner
+   * - Core
+     - 2,289.12 x 1,527.12 um from (10.08, 11.34) um
+   * - Signal routing inside
+     - Metal1 to Metal5, with the macros blocking Metal1 to Metal4
+   * - Blocked in the abstract
+     - Metal1 to TopMetal1 over the whole outline above y = 10.71 um
+   * - Not blocked
+     - TopMetal2 everywhere, and every layer in the strip y = 0 to 10.71 um
+       along the south edge, where the block holds no shape
+
+Every signal pin is a rectangle of 0.72 um by 0.20 um that touches the die
+edge. The positions are pin centres from the block's origin. The exact shapes
+are in the abstract.
+
+.. list-table:: Signal pins by edge (run r7)
+   :header-rows: 1
+   :widths: 12 12 30 14 32
+
+   * - Edge
+     - Layer
+     - Ports
+     - Count
+     - Position
+   * - West
+     - Metal3
+     - bist_* inputs
+     - 151
+     - y = 905.10 to 1,320.06 um
+   * - West
+     - Metal3
+     - evt_valid, evt_ready, evt_data
+     - 34
+     - y = 655.62 to 894.18 um (evt_ready 725.34, evt_valid 726.18)
+   * - West
+     - Metal3
+     - bist_ready, bist_dout
+     - 65
+     - y = 467.46 to 644.70 um
+   * - East
+     - Metal3
+     - flow_valid, flow_ready, flow_data
+     - 66
+     - y = 574.98 to 629.58 um (flow_ready 581.70, flow_valid 601.86)
+   * - North
+     - Metal2
+     - scan_in, scan_out, scan_en, test_mode
+     - 20
+     - x = 42.72 to 159.84 um
+   * - North
+     - Metal2
+     - s_axi_* inputs
+     - 57
+     - x = 1,789.92 to 1,843.68 um
+   * - North
+     - Metal2
+     - s_axi_aclk, s_axi_aresetn, rst_n, clk
+     - 4
+     - x = 2,029.92, 2,030.88, 2,031.84 and 2,069.28 um
+   * - North
+     - Metal2
+     - s_axi_* outputs
+     - 41
+     - x = 2,079.84 to 2,118.24 um
+
+The block was routed on tracks of 0.48 um across and 0.42 um up on Metal1 to
+Metal5, both from the origin (flow/tracks.tcl), and every pin centre lies on
+one of them. Use the same grid over the block's edges and put the origin on a
+multiple of 3.36 um in both directions, so that the pins fall on your tracks.
+The kit's default grid runs the other way round (0.42 um across on Metal2,
+0.48 um up on Metal3), and the router then warns that no track passes through
+the pins.
+
+Each input pin has an sg13g2_antennanp diode next to it inside the block. The
+abstract carries no antenna figures, so your wire to an input is checked only
+against your own antenna rules.
+
+
+Supply
+======
+
+The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide,
+running north to south from y = 11.12 to 1,538.68 um (nine VSS straps reach
+0.41 um further at each end). VDDARRAY of the macros is joined to VDD inside.
+
+.. list-table:: Supply straps (run r7)
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Pin
+     - Straps
+     - Centres
+   * - VDD
+     - 30
+     - x = 61.48 + n x 75.6 um, n = 0 to 29 (last at 2,253.88 um)
+   * - VSS
+     - 31
+     - x = 23.68 + n x 75.6 um, n = 0 to 30 (last at 2,291.68 um)
+
+Run your TopMetal2 straps east to west across the block, VDD and VSS in turn
+every 75.6 um from y = 37.8 um, and put a TopVia2 array at every crossing with
+a strap of the same net. The block's IR drop was analysed with an ideal source
+at each of these crossings, which ``make power-sources`` writes into
+signoff/ofe.sources.toml from the layout.
+
+.. list-table:: TopMetal2 rows and feed points assumed by the block's analysis
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Net
+     - TopMetal2 rows (y)
+     - Feed points
+   * - VDD
+     - 37.8 + n x 151.2 um, n = 0 to 9 (last at 1,398.6 um)
+     - 300 (30 straps x 10 rows)
+   * - VSS
+     - 113.4 + n x 151.2 um, n = 0 to 9 (last at 1,474.2 um)
+     - 310 (31 straps x 10 rows)
+
+If your straps lie elsewhere, change SOURCES_STEP and SOURCES_FIRST in the
+``power-sources`` target, write the points again and repeat the block's
+sign-off, because fewer or other feed points change its drop.
+
+Static IR drop is limited to 3 % per rail over the whole chip, and the drops of
+the levels add. The block's own share was analysed at the power of the
+sign-off workload, so the remainder is what the chip grid may drop between
+its supply pads and the feed points above.
+
+.. list-table:: Block power and static IR drop (run r7 sign-off, typical corner, 1.20 V)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Block power, workload run of the testbench
+     - 70.05 mW (macros 17.06 mW, clock 25.05 mW, leakage 0.02 mW)
+     - 70.05 mW
+   * - Worst static drop in the block
+     - 1.37 mV (0.114 %)
+     - 1.18 mV (0.098 %)
+   * - Where
+     - port_diode_bist_din_41 at (15.12, 967.68) um
+     - delaybuf_14_clk at (1,242.48, 1,047.45) um
+   * - Left to the chip of the 3 % budget, 32.4 mV at 1.08 V
+     - 31.0 mV (2.87 %)
+     - 31.2 mV (2.89 %)
+
+The power comes from the testbench's sustained workload at one event every
+five cycles, without glitches. A higher activity raises the block's drop in
+proportion.
+
+
+Clocks
+======
+
+Both clocks come from one source, and their rising edges are aligned at the
+ports. Every path between them is timed as synchronous, with no clock groups
+and no synchronizers.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Port
+     - Period
+     - Use
+   * - clk
+     - 8.70 ns
+     - Everything but the register file, including the macros (A_CLK and
+       A_BIST_CLK)
+   * - s_axi_aclk
+     - 17.40 ns
+     - AXI4-Lite slave and its registers, rising with every second clk edge
+
+The insertion delay is the arrival at the clock pins from the port, midway
+between early and late with 5 % on-chip variation, with the sign-off's
+parasitics of each corner. The macros are clocked about 0.6 ns ahead of their
+capture flops on purpose (doc/specification.rst, Clock tree).
+
+.. list-table:: Insertion delay in ns (run r7 sign-off)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sinks
+     - slow 1.08 V 125 C
+     - typical 1.20 V 25 C
+     - fast 1.32 V -40 C
+   * - clk, 5,730 registers, mean
+     - 3.203
+     - 2.042
+     - 1.404
+   * - clk, 5,730 registers, range
+     - 2.650 to 3.731
+     - 1.690 to 2.378
+     - 1.152 to 1.627
+   * - clk, 8 macros (A_CLK)
+     - 2.232 to 2.952
+     - 1.426 to 1.875
+     - 0.988 to 1.284
+   * - s_axi_aclk, 92 registers, mean
+     - 3.333
+     - 2.110
+     - 1.441
+   * - s_axi_aclk, 92 registers, range
+     - 3.322 to 3.344
+     - 2.100 to 2.119
+     - 1.435 to 1.449
+
+The Liberty models give the same figures as min_clock_tree_path and
+max_clock_tree_path on clk and s_axi_aclk, from the hand-off parasitics and
+without variation (slow: clk 1.951 to 3.498 ns, s_axi_aclk 3.254 to
+3.332 ns; fast: clk 0.942 to 1.618 ns, s_axi_aclk 1.413 to 1.459 ns). Balance
+your tree against the mean register arrival, because the port budgets count
+from it.
+
+At the ports your clock must deliver:
+
+* clk and s_axi_aclk with aligned rising edges. The crossing paths leave
+  little hold margin, so s_axi_aclk may reach its port at most 0.026 ns after
+  clk and at most 0.155 ns before it (fast corner, sign-off parasitics; 0.231
+  and 0.683 ns at the slow corner).
+* Jitter and skew within the uncertainty that the block was timed with,
+  0.26 ns for setup and 0.05 ns for hold.
+* A drive no weaker than sg13g2_buf_4 with no input slew, as in the block's
+  constraints. The clk pin loads 0.125 pF and the s_axi_aclk pin 0.006 pF
+  (slow model).
+* Both clocks running while either reset is asserted, because the reset
+  synchronizers and the release sweep need edges.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset. Both assert asynchronously
+and are released through two flops of their own clock inside the block, so
+you may drive them from any source. Hold each low for at least two cycles of
+its own clock. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Port or state
+     - rst_n low
+     - s_axi_aresetn low
+   * - Event and flow streams
+     - evt_ready and flow_valid fall at once. Events in flight and records in
+       the FIFO are lost.
+     - Not affected. Events issued once the defaults apply use them.
+   * - AXI port
+     - Works. STATUS reads 0x00000005 and DROPS 0 once the reset has passed
+       two flops. A CLEAR write completes.
+     - Every ready and valid output falls at once. A transfer in progress
+       gets no response.
+   * - Registers
+     - SLICE_LEN and THRESHOLD keep their values. DROPS is zeroed.
+     - SLICE_LEN, THRESHOLD and the clear request return to their defaults at
+       the third s_axi_aclk edge.
+   * - BIST port
+     - bist_ready falls at once. A bist_en that is high at release is a new
+       request.
+     - Not affected.
+   * - Array
+     - Swept to zero after release, 512 cycles, and evt_ready rises only
+       then.
+     - Not affected.
+
+An event or access presented in the first cycle after a reset ends waits only
+for its ready output. The block's constraints bound each raw reset from its
+port to every flop by one clk period (8.70 ns in functional mode, 40 ns in
+shift) and drop its hold and removal checks. The Liberty models carry this
+as a recovery arc against clk or s_axi_aclk instead. If your reset source is
+asynchronous to the clocks, time it as the block does, with a maximum delay
+and no hold check.
+
+
+Port timing
+===========
+
+Every input is driven by sg13g2_buf_4 and every output loads 10 fF in the
+block's constraints. A budget is the time that the path outside the block may
+take, counted from the clock edge at the block's registers (their mean
+arrival above), as when your tree balances those registers with your own.
+With an input budget of 3.5 ns, an event may therefore reach its port as late
+as 3.5 ns after the edge at the registers, that is 6.70 ns after the edge at
+the clk port at the slow corner. Every minimum delay is 0 ns.
+
+.. list-table:: Port budgets (signoff/ofe.limits.toml, constraints/)
+   :header-rows: 1
+   :widths: 24 10 22 22 22
+
+   * - Ports
+     - Edge
+     - Functional, in and out
+     - Shift, in and out
+     - Clock
+   * - evt_*
+     - west
+     - 3.5 ns, 3.5 ns
+     - 10 ns, 10 ns
+     - clk
+   * - flow_*
+     - east
+     - 4.3 ns, 4.3 ns
+     - 10 ns, 10 ns
+     - clk
+   * - s_axi_*
+     - north
+     - 9.5 ns, 9.5 ns
+     - 10 ns, 10 ns
+     - s_axi_aclk
+   * - bist_*
+     - west
+     - 4.35 ns (50 %), 4.35 ns
+     - 10 ns, 10 ns
+     - clk
+   * - scan_in, scan_out 1 to 8
+     - north
+     - 2.175 ns (25 %), 2.175 ns
+     - 10 ns, 10 ns
+     - clk
+   * - scan_in, scan_out 0
+     - north
+     - 4.35 ns (25 %), 4.35 ns
+     - 10 ns, 10 ns
+     - s_axi_aclk
+   * - scan_en, test_mode
+     - north
+     - held at 0
+     - held at 1
+     - both
+   * - rst_n, s_axi_aresetn
+     - north
+     - 8.70 ns to every flop
+     - 40 ns to every flop
+     - none
+
+Some ports carry long wires inside the block. The heaviest input pins are
+bist_addr[2] at 0.643 pF and bist_din[49] at 0.620 pF (slow model), and your
+drivers must be at least as strong as sg13g2_buf_4 on them. On an output the
+model gives the block's own wire from its output buffer to the pin as the
+pin's capacitance (up to 0.520 pF, bist_dout[57]), and its clock-to-output
+tables expect that capacitance in the load. OpenSTA adds it. A tool that
+ignores the capacitance of output pins sees flow_data[0] 0.65 ns early at the
+slow corner.
+
+
+Views
+=====
+
+``make views`` writes every view of the final layout into build/flow/views,
+with a log of each in views/logs, and ``make signoff`` does this before it
+runs the sign-off. VIEWS_DB and VIEWS_GDS select another database.
+``make view-check`` then reads the views back as you would and compares the
+timing models with the netlist (VIEW_CHECK_DIR selects another folder).
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - File
+     - Use
+     - How it is written
+   * - ofe.gds
+     - Stream-out, chip DRC and LVS
+     - Copy of the final GDS, with the macros' layout, fill and decap cells
+   * - ofe.lef
+     - Placement and routing
+     - write_abstract_lef with every occupied layer blocked as one rectangle,
+       pins and TopMetal1 supply straps
+   * - ofe.v
+     - Chip netlist, simulation, flat timing
+     - Final netlist without fill, decap and tap cells and without supply
+       ports. Antenna diodes stay, because they load their nets.
+   * - ofe.spef
+     - Flat timing with ofe.v
+     - Extracted from the final layout with the kit's nominal rules
+   * - ofe_slow.lib, ofe_fast.lib
+     - Chip timing with the block as one cell
+     - write_timing_model of the netlist and its parasitics in a session that
+       holds that corner's kit Liberty alone, with the functional constraints
+       but no driving cell, which would be counted into every arc
+   * - ofe_func.sdc, ofe_shift.sdc
+     - Flat timing of the block with ofe.v and ofe.spef
+     - Written from both corners and read back on the netlist, which must give
+       the same worst slack. Port delays refer to register clock pins inside
+       the block, so these files serve only with the netlist.
+
+The models give the clock-to-output delay of each output as a table over its
+load and a scalar setup and hold constraint for each input. They carry no
+on-chip variation on these constraints and no separate minimum
+clock-to-output delay, so they are optimistic against the flat timing.
+``make view-check`` measured this on the r7 views by timing every port through
+the model and through the netlist with the same constraints and derates.
+
+.. list-table:: Optimism of the Liberty model in ns, largest over each interface (run r7 views)
+   :header-rows: 1
+   :widths: 22 12 16 16 17 17
+
+   * - Ports
+     - Corner
+     - Setup, against ofe.spef
+     - Hold, against ofe.spef
+     - Setup, against sign-off
+     - Hold, against sign-off
+   * - evt_* inputs
+     - slow
+     - 0.235
+     - 0.236
+     - 0.206
+     - 0.284
+   * - flow_ready
+     - slow
+     - 0.300
+     - 0.206
+     - 0.483
+     - 0.217
+   * - s_axi_* inputs
+     - slow
+     - 0.300
+     - 0.235
+     - 0.372
+     - 0.237
+   * - bist_* inputs
+     - slow
+     - 0.296
+     - 0.289
+     - 0.532
+     - 0.276
+   * - scan_in
+     - slow
+     - 0.258
+     - 0.250
+     - 0.457
+     - 0.227
+   * - outputs
+     - slow
+     - none
+     - 0.123
+     - 0.273
+     - 0.090
+   * - evt_* inputs
+     - fast
+     - 0.105
+     - 0.107
+     - 0.129
+     - 0.086
+   * - flow_ready
+     - fast
+     - 0.132
+     - 0.095
+     - 0.057
+     - 0.088
+   * - s_axi_* inputs
+     - fast
+     - 0.129
+     - 0.102
+     - 0.102
+     - 0.101
+   * - bist_* inputs
+     - fast
+     - 0.138
+     - 0.139
+     - 0.138
+     - 0.235
+   * - scan_in
+     - fast
+     - 0.118
+     - 0.115
+     - 0.097
+     - 0.171
+   * - outputs
+     - fast
+     - none
+     - 0.068
+     - none
+     - 0.197
+
+The columns against sign-off use the sign-off's parasitics of each corner,
+which scale the kit's nominal capacitance by 1.12 at the slow corner and 0.88
+at the fast corner, where ofe.spef is nominal at both. Keep at least these
+margins on the block's ports when you time the chip with the models, or time
+the block flat with ofe.v and the sign-off's corner parasitics. Without
+derates the models agree with the netlist to 0.1 ps at every input, and the
+output hold figures remain (0.129 ns slow, 0.071 ns fast).
+
+
+Scan and test
+=============
+
+Scan shift runs at 25 MHz (40 ns) on both clock ports with rising edges
+aligned, scan_en and test_mode at 1. test_mode connects the raw resets to every
+flop and holds every macro enable low, so shifting never writes the array.
+In functional mode hold both at 0.
+
+.. list-table:: Scan chains of the r7 netlist
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Flops, scan_in[n] to scan_out[n]
+   * - 0
+     - s_axi_aclk
+     - 92
+   * - 1 to 3, 5 to 7
+     - clk
+     - 716 each
+   * - 4 and 8
+     - clk
+     - 717 each
+
+No chain inverts, and the 5,822 scan flops are all on a chain. A full load
+takes 717 shift cycles. Every clock gate is sg13g2_slgcp_1 with SCE tied to
+scan_en, so shifting clocks every flop. ``make scan_shift`` shifts a pattern
+through every chain of the netlist. Capture has not been simulated.
+
+
+SRAM BIST port
+==============
+
+The bist_* ports give an external BIST controller the eight macros on clk.
+bist_en is a level. After it rises the engine stops accepting events, lets
+the window stages empty, switches the macros to their BIST pins after a quiet
+cycle and raises bist_ready, normally a few cycles later. A command on
+bist_men, bist_wen, bist_ren, bist_addr, bist_din, bist_bm and bist_sel is
+sampled at an edge e while bist_en and bist_ready are high, the macros
+perform it at e+1, and read data of bank bist_sel is on bist_dout after edge
+e+3. Commands pipeline at one a cycle. When bist_en falls, bist_ready falls at
+the same edge, the macros return at the next one, and a 512-cycle sweep
+clears the array before evt_ready rises. The sequence and the outcome when
+requests meet are in doc/interface.rst, BIST port.
+
+
+What was not checked
+====================
+
+* Run r7 misses setup by 0.810 ns at the slow corner on 86 internal endpoints
+  and has open slew, capacitance and clock items (signoff/pending). The views
+  are written from that layout.
+* ``make view-check`` fails on the r7 views for the model optimism above, and
+  because the models give the cell an area of 3,310,116 um2 against the
+  outline's 3,578,922 um2. The r7 models also list VDD and VSS as plain input
+  pins, which the netlist lacks. Views written since take the model from the
+  netlist and have no such pins, and their area is that of the cells and
+  macros, 2,293,636 um2.
+* ofe.spef holds nominal parasitics only. With it, the block's own sessions
+  show hold slack of -0.018 ns at the slow corner and -0.005 ns at the fast
+  corner, where the sign-off with corner parasitics meets hold (+0.119 and
+  +0.006 ns), and setup of -0.361 ns against the sign-off's -0.810 ns.
+* There is no typical-corner model, no power data in the models, and no
+  model of shift mode.
+* Pin access was tried in OpenROAD only, on the block alone in a test
+  floorplan. The GDS is checked by the sign-off's DRC and LVS, not by the view
+  check.
+* The IR drop rests on the typical corner's power of one workload with ideal
+  sources at the assumed feed points, and electromigration of the straps was
+  not judged.

@@ -9,7 +9,8 @@ inner part of the 5x5 neighbourhood. Each result leaves as a 64-bit record
 with u and v in signed 8.8 fixed point and a flag for a small determinant.
 Slice length, threshold, clear and status sit behind AXI4-Lite. The design is
 described in doc/specification.rst, its ports and registers in
-doc/interface.rst, and the review of its plan in doc/design_review.rst.
+doc/interface.rst, the review of its plan in doc/design_review.rst, and its
+integration in the chip in doc/integration.rst.
 
 ![Routed layout of run r7: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
@@ -59,7 +60,7 @@ check on the RTL of commit a7625de. No run is signed off.
 | region density (design review R9) | 60 % | north band 59.0 %, south band 58.4 % | make density-check, r7 final | met |
 | mutants caught | 26 of 30, 14 of 20 | mutants check passes (30 of 30 and 20 of 20 in r6) | r7 sign-off and CI | met |
 | line and branch coverage over all runs | 90 % | coverage check passes; 99.3 % lines and branches measured at bcacf7e, no exclusions | r7 sign-off and CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` within `make signoff` | r7 | built, not from a signed-off layout |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` within `make signoff`; `make view-check` fails, because the models carry no on-chip variation on input constraints and no minimum clock-to-output delay (up to 0.30 ns optimistic, doc/integration.rst) | r7 | built, not from a signed-off layout |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, electrical and goals open; clocks failed on two new items, now listed | r7 sign-off | open |
 
 ## Status
@@ -143,6 +144,7 @@ stage is redone only when a file that it reads changes.
 | `make cts-report` | clock tree timing, skew and insertion delay at each corner |
 | `make place-check`, `final-check` | floorplan, layer and scan targets on the placed or final layout |
 | `make density-check`, `stall-check` | region density (60 %) and the one-cycle stall on the final layout |
+| `make view-check` | hand-off views read back as the chip reads them, models against the netlist (`VIEW_CHECK_DIR`) |
 | `make power-sources` | IR drop feed points into signoff/ofe.sources.toml |
 | `make place-timing`, `place-image` | placed timing and picture |
 | `make cases` | regenerate the committed cases |
@@ -155,8 +157,8 @@ stage is redone only when a file that it reads changes.
 | tests/cases/ | generated cases and expected records |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | OpenROAD-flow-scripts settings by stage and the project's own Tcl hooks |
-| scripts/ | floorplan, density, stall and feed point scripts, cell count by unit, bench record by run |
+| scripts/ | floorplan, density, stall, view and feed point scripts, cell count by unit, bench record by run |
 | sim/ | four-state reset simulation and scan shift simulation |
 | signoff/ | sign-off configuration, locked limits, feed points and open items |
 | runs/ | run table and records |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
