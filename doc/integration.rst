@@ -237,9 +237,9 @@ capture flops on purpose (doc/specification.rst, Clock tree).
      - 1.435 to 1.449
 
 The Liberty models give the same figures as min_clock_tree_path and
-max_clock_tree_path on clk and s_axi_aclk, from the hand-off parasitics and
-without variation (slow: clk 1.951 to 3.498 ns, s_axi_aclk 3.254 to
-3.332 ns; fast: clk 0.942 to 1.618 ns, s_axi_aclk 1.413 to 1.459 ns). Balance
+max_clock_tree_path on clk and s_axi_aclk, from each corner's parasitics and
+without variation (slow: clk 2.014 to 3.512 ns, s_axi_aclk 3.294 to
+3.316 ns; fast: clk 0.930 to 1.569 ns, s_axi_aclk 1.427 to 1.440 ns). Balance
 your tree against the mean register arrival, because the port budgets count
 from it.
 
@@ -252,7 +252,7 @@ At the ports your clock must deliver:
 * Jitter and skew within the uncertainty that the block was timed with,
   0.26 ns for setup and 0.05 ns for hold.
 * A drive no weaker than sg13g2_buf_4 with no input slew, as in the block's
-  constraints. The clk pin loads 0.125 pF and the s_axi_aclk pin 0.006 pF
+  constraints. The clk pin loads 0.136 pF and the s_axi_aclk pin 0.005 pF
   (slow model).
 * Both clocks running while either reset is asserted, because the reset
   synchronizers and the release sweep need edges.
@@ -367,12 +367,12 @@ the clk port at the slow corner. Every minimum delay is 0 ns.
      - none
 
 Some ports carry long wires inside the block. The heaviest input pins are
-bist_addr[2] at 0.643 pF and bist_din[49] at 0.620 pF (slow model), and your
+bist_addr[2] at 0.718 pF and bist_din[49] at 0.692 pF (slow model), and your
 drivers must be at least as strong as sg13g2_buf_4 on them. On an output the
 model gives the block's own wire from its output buffer to the pin as the
-pin's capacitance (up to 0.520 pF, bist_dout[57]), and its clock-to-output
+pin's capacitance (up to 0.583 pF, bist_dout[57]), and its clock-to-output
 tables expect that capacitance in the load. OpenSTA adds it. A tool that
-ignores the capacitance of output pins sees flow_data[0] 0.65 ns early at the
+ignores the capacitance of output pins sees flow_data[0] 0.73 ns early at the
 slow corner.
 
 
@@ -380,10 +380,12 @@ Views
 =====
 
 ``make views`` writes every view of the final layout into build/flow/views,
-with a log of each in views/logs, and ``make signoff`` does this before it
-runs the sign-off. VIEWS_DB and VIEWS_GDS select another database.
-``make view-check`` then reads the views back as you would and compares the
-timing models with the netlist (VIEW_CHECK_DIR selects another folder).
+with a log of each in views/logs and the models' intermediate files in
+views/work, and ``make signoff`` does this before it runs the sign-off.
+VIEWS_DB and VIEWS_GDS select another database. ``make view-check`` then
+reads the views back as you would and compares the timing models with the
+netlist (VIEW_CHECK_DIR selects another folder). The figures of this section
+come from views that the current scripts wrote from run r7's final database.
 
 .. list-table:: Views
    :header-rows: 1
@@ -403,117 +405,119 @@ timing models with the netlist (VIEW_CHECK_DIR selects another folder).
      - Chip netlist, simulation, flat timing
      - Final netlist without fill, decap and tap cells and without supply
        ports. Antenna diodes stay, because they load their nets.
+   * - ofe_slow.spef
+     - Flat timing with ofe.v at the slow corner
+     - ofe.spef with 1.12 times its capacitance
+   * - ofe_fast.spef
+     - Flat timing with ofe.v at the fast corner
+     - ofe.spef with 0.88 times its capacitance
    * - ofe.spef
-     - Flat timing with ofe.v
-     - Extracted from the final layout with the kit's nominal rules
+     - Flat timing with ofe.v at the typical corner
+     - Extracted once from the final layout with the flow's rules for the kit,
+       which are nominal
    * - ofe_slow.lib, ofe_fast.lib
      - Chip timing with the block as one cell
-     - write_timing_model of the netlist and its parasitics in a session that
-       holds that corner's kit Liberty alone, with the functional constraints
-       but no driving cell, which would be counted into every arc
+     - write_timing_model of ofe.v with that corner's parasitics, in a session
+       that holds that corner alone, with the functional constraints but no
+       driving cell, which would be counted into every arc. The margins
+       below are then added and the area is set to the outline.
    * - ofe_func.sdc, ofe_shift.sdc
-     - Flat timing of the block with ofe.v and ofe.spef
+     - Flat timing of the block with ofe.v and the corner parasitics
      - Written from both corners and read back on the netlist, which must give
        the same worst slack. Port delays refer to register clock pins inside
        the block, so these files serve only with the netlist.
 
-The models give the clock-to-output delay of each output as a table over its
-load and a scalar setup and hold constraint for each input. They carry no
-on-chip variation on these constraints and no separate minimum
-clock-to-output delay, so they are optimistic against the flat timing.
-``make view-check`` measured this on the r7 views by timing every port through
-the model and through the netlist with the same constraints and derates.
+The corner parasitics are those of the sign-off. It extracts the layout once
+with the same rules and scales the capacitance by the spread of the kit's
+other rule sets, 1.12 at the slow corner and 0.88 at the fast corner, while
+the resistance stays nominal. The corner files therefore differ from ofe.spef
+only in their C_UNIT line, and from the sign-off's own files only in their
+date. The models and constraint files are written with the flow's cell
+Liberty ($FLOW_HOME/platforms/ihp-sg13g2/lib), with which the layout was
+repaired and signed off. The kit's own copies in $PDK_ROOT are a later revision and time
+the block 0.13 ns worse at the slow corner. Read in one session per corner
+with ofe.v and the corner parasitics, ofe_func.sdc gives the sign-off's worst
+slack of run r7 (setup -0.810 ns slow and +2.432 ns fast, hold +0.119 ns slow
+and +0.006 ns fast), and ofe_shift.sdc gives +25.484 ns and +28.082 ns of
+setup and +0.119 ns and +0.016 ns of hold.
 
-.. list-table:: Optimism of the Liberty model in ns, largest over each interface (run r7 views)
+Margins in the models
+---------------------
+
+write_timing_model sets the derates of the constraints aside, so every arc
+that it writes is nominal. When you time the chip with 5 % derates on cell
+and net delays, as the block was timed, they reach the models'
+clock-to-output arcs like any other cell delay, but not their setup and hold
+constraints, which are timing checks. The variation of the block's own input
+paths and clock tree would then be lost. flow/views_margin.py therefore
+changes each model after write_timing_model:
+
+* Every setup and hold constraint of an input is raised by the slack that
+  the derates take from that port in the netlist. The port is timed at the
+  model's corner with and without the derates, with its delay counted from
+  the clock edge at the port, separately for rising and falling data.
+* Every clock-to-output table is moved so that, at the constraints' load of
+  10 fF, it gives the netlist's arrival at the pin without derates, over the
+  longest path in ofe_slow.lib and over the shortest path in ofe_fast.lib.
+  The slow model is then safe for setup and the fast model for hold. In run
+  r7 both paths to every output arrive within 1 ps of each other, so both
+  models also hold for the other check. The largest move, 0.014 ns at
+  bist_dout[57], stands for the delay of its long wire from the output
+  buffer to the pin, which write_timing_model counts only as load.
+* The cell's area is set to the outline in the abstract, 3,578,922 um2.
+
+The script stops with an error when a port of the model was not timed in the
+netlist or when the model holds an arc or table that it does not know.
+
+.. list-table:: Margins added to the input constraints in ns (run r7 views)
    :header-rows: 1
-   :widths: 22 12 16 16 17 17
+   :widths: 24 19 19 19 19
 
-   * - Ports
-     - Corner
-     - Setup, against ofe.spef
-     - Hold, against ofe.spef
-     - Setup, against sign-off
-     - Hold, against sign-off
-   * - evt_* inputs
-     - slow
-     - 0.235
-     - 0.236
-     - 0.206
-     - 0.284
+   * - Inputs
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - evt_valid, evt_data
+     - 0.138 to 0.241
+     - 0.168 to 0.241
+     - 0.060 to 0.105
+     - 0.075 to 0.105
    * - flow_ready
-     - slow
-     - 0.300
-     - 0.206
-     - 0.483
-     - 0.217
+     - 0.297 to 0.310
+     - 0.210 to 0.212
+     - 0.121 to 0.126
+     - 0.092 to 0.093
    * - s_axi_* inputs
-     - slow
-     - 0.300
-     - 0.235
-     - 0.372
-     - 0.237
+     - 0.181 to 0.303
+     - 0.180 to 0.237
+     - 0.078 to 0.127
+     - 0.078 to 0.102
    * - bist_* inputs
-     - slow
-     - 0.296
-     - 0.289
-     - 0.532
-     - 0.276
+     - 0.139 to 0.315
+     - 0.145 to 0.310
+     - 0.063 to 0.131
+     - 0.066 to 0.131
    * - scan_in
-     - slow
-     - 0.258
-     - 0.250
-     - 0.457
-     - 0.227
-   * - outputs
-     - slow
+     - 0.148 to 0.272
+     - 0.148 to 0.272
+     - 0.065 to 0.113
+     - 0.065 to 0.113
+   * - rst_n, s_axi_aresetn (recovery)
+     - 0.030 to 0.048
      - none
-     - 0.123
-     - 0.273
-     - 0.090
-   * - evt_* inputs
-     - fast
-     - 0.105
-     - 0.107
-     - 0.129
-     - 0.086
-   * - flow_ready
-     - fast
-     - 0.132
-     - 0.095
-     - 0.057
-     - 0.088
-   * - s_axi_* inputs
-     - fast
-     - 0.129
-     - 0.102
-     - 0.102
-     - 0.101
-   * - bist_* inputs
-     - fast
-     - 0.138
-     - 0.139
-     - 0.138
-     - 0.235
-   * - scan_in
-     - fast
-     - 0.118
-     - 0.115
-     - 0.097
-     - 0.171
-   * - outputs
-     - fast
+     - 0.010 to 0.021
      - none
-     - 0.068
-     - none
-     - 0.197
 
-The columns against sign-off use the sign-off's parasitics of each corner,
-which scale the kit's nominal capacitance by 1.12 at the slow corner and 0.88
-at the fast corner, where ofe.spef is nominal at both. Keep at least these
-margins on the block's ports when you time the chip with the models, or time
-the block flat with ofe.v and the sign-off's corner parasitics. Without
-derates the models agree with the netlist to 0.1 ps at every input, and the
-output hold figures remain (0.129 ns slow, 0.071 ns fast).
+Time the chip with the same derates on the models' cell delays as on your
+own cells, and set no derate on cell checks (set_timing_derate -cell_check)
+for the models, because their constraints already carry the block's
+variation. ``make view-check`` times every port through each model and
+through ofe.v with that corner's parasitics, both with the block's
+constraints and derates and a port delay of 0, and allows the model to be
+0.10 ns pessimistic or 0.01 ns optimistic. On the r7 views it passes all 94
+checks, and no port's slack through the model differs from the netlist's by
+more than 0.2 ps at either corner.
 
 
 Scan and test
@@ -569,16 +573,15 @@ What was not checked
 * Run r7 misses setup by 0.810 ns at the slow corner on 86 internal endpoints
   and has open slew, capacitance and clock items (signoff/pending). The views
   are written from that layout.
-* ``make view-check`` fails on the r7 views for the model optimism above, and
-  because the models give the cell an area of 3,310,116 um2 against the
-  outline's 3,578,922 um2. The r7 models also list VDD and VSS as plain input
-  pins, which the netlist lacks. Views written since take the model from the
-  netlist and have no such pins, and their area is that of the cells and
-  macros, 2,293,636 um2.
-* ofe.spef holds nominal parasitics only. With it, the block's own sessions
-  show hold slack of -0.018 ns at the slow corner and -0.005 ns at the fast
-  corner, where the sign-off with corner parasitics meets hold (+0.119 and
-  +0.006 ns), and setup of -0.361 ns against the sign-off's -0.810 ns.
+* ``make view-check`` compares the models with the netlist at the
+  constraints' output load of 10 fF only. With more load the models give too
+  short a clock-to-output delay where the wire from the output buffer to the
+  pin is long, because its resistance is not in them. At 50 fF, bist_dout[57]
+  arrives 0.044 ns and flow_data[3] 0.008 ns later in the netlist than in the
+  slow model (0.100 and 0.017 ns at 100 fF). Time the block flat with ofe.v and
+  the corner parasitics if your load on an output exceeds 10 fF.
+* The input margins are the block's 5 % derates. If you time the chip with
+  other derates, the models' constraints do not follow them.
 * There is no typical-corner model, no power data in the models, and no
   model of shift mode.
 * Pin access was tried in OpenROAD only, on the block alone in a test

@@ -1177,10 +1177,12 @@ and then the project's own checks on the final layout:
    * - view-check
      - Reads the hand-off views back as the chip does: the abstract with the
        kit's technology LEF, pin access in a test floorplan, and at each
-       corner the Liberty model alone against the netlist with its
-       parasitics, port by port.
+       corner the Liberty model alone against the netlist with that corner's
+       parasitics, port by port, with the constraints' derates.
 
 The block has one level, with no hardened partition inside it, so no flat
 timing across levels is needed. Its timing views are written for the level
-above, each corner in a session of its own. How to place, supply, clock and
-time the block in the chip is in doc/integration.rst.
+above, each corner in a session of its own and from that corner's
+parasitics, with the block's on-chip variation added to the input
+constraints. How to place, supply, clock and time the block in the chip is in
+doc/integration.rst.

@@ -10,7 +10,7 @@ foreach corner {slow fast} {
 }
 read_db $::env(VIEWS_DB)
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(VIEWS_SPEF)
+    read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
 }
 
 # Read the constraints against the built tree, with the driving cell and without free scan

@@ -10,7 +10,7 @@ foreach corner {slow fast} {
 read_verilog $::env(VIEWS_NETLIST)
 link_design ofe
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(VIEWS_SPEF)
+    read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
 }
 
 # Read the written constraints alone

@@ -164,3 +164,46 @@ TopMetal1 as the top layer::
 
     check_floorplan: FAIL top routing layer is TopMetal1 (Metal5)
     check_floorplan: 1 checks failed
+
+View check and model margins
+----------------------------
+
+``make view-check`` (scripts/check_views.tcl) was run on run r7's views and
+on copies with one fault each, made in scratch folders:
+
+* ofe_fast.lib with the cell_rise table of flow_data[0] raised by 0.3 ns::
+
+      FAIL fast flow_* outputs, setup: model minus netlist slack -0.333 to -0.002 ns ... 1 of 65 ports outside ..., first flow_data[0]
+
+* the slow model copied over the fast one::
+
+      FAIL ofe_fast.lib is at 1.08 V and 125.0 C, the kit's fast cells at 1.32 V and -40 C
+
+* a truncated Liberty file (``FAIL fast model session ended with an error``)
+  and a missing SPEF (``FAIL ofe.spef is present and not empty``, and the
+  check stops).
+
+A first edit of only the first two entries of the same table was not
+caught, because the arc is looked up near 159 fF, where the model's own
+output pin capacitance puts it. On run r7's views as written at the time,
+the check failed 34 of 92 checks (models without on-chip variation, a
+nominal SPEF, a wrong area and stray supply pins). With the corner SPEFs and
+flow/views_margin.py it passes 94 of 94 on views rebuilt from the same
+database.
+
+flow/views_margin.py exits non-zero and writes nothing on an untimed or
+missing port, a malformed line, an unknown arc or table type, a missing
+area, comment or SIZE line, or an output miss over 1 ns. Each was tried on a
+bad input.
+
+Bench record
+------------
+
+scripts/bench_record.py fails on a copy of the bench logs from which one
+line was removed::
+
+    bench_record: /tmp/hbench_bad/bench/run.test=clustered.log: no 'edges with evt_valid high' line
+
+It also failed, each time with its message, on a removed FIGURE line, an
+unreadable FIGURE value, a missing run log, record counts that do not add
+up, and run r7's logs, which predate the new report lines.

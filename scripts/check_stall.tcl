@@ -24,7 +24,8 @@ proc finish {} {
 
 # Load the slow views and the layout
 set root [file dirname [file dirname [file normalize [info script]]]]
-set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells are the flow's copy, which sign-off reads too. The kit's own copy is a later revision.
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 foreach lib [list $cell_lib $sram_lib] {
     result [file readable $lib] "Liberty view [file tail $lib] is readable"

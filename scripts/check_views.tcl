@@ -61,7 +61,8 @@ proc slurp {path} {
 
 # Find every view
 puts "check_views: views in $views"
-set view_files {ofe.lef ofe.v ofe.spef ofe_slow.lib ofe_fast.lib ofe_func.sdc ofe_shift.sdc ofe.gds}
+set view_files {ofe.lef ofe.v ofe.spef ofe_slow.spef ofe_fast.spef ofe_slow.lib ofe_fast.lib ofe_func.sdc ofe_shift.sdc
+    ofe.gds}
 set present 1
 foreach file $view_files {
     set path $views/$file
@@ -170,7 +171,7 @@ session abstract "openroad -no_init $tools $scripts/check_views_abstract.tcl"
 
 # Check each corner
 # The model must come from a session that held its corner alone, so its nominal conditions must be those of the kit's
-# Liberty of the same corner.
+# Liberty of the same corner. The netlist is timed with that corner's parasitics, as the sign-off times it.
 foreach corner {slow fast} {
     set kit_cells [lindex $::env(VIEW_CHECK_LIBERTY_$corner) 0]
     set model $views/ofe_$corner.lib
@@ -209,7 +210,7 @@ foreach corner {slow fast} {
     set ::env(VIEW_CHECK_VIEW) netlist
     set ::env(VIEW_CHECK_LIBERTY) $::env(VIEW_CHECK_LIBERTY_$corner)
     set ::env(VIEW_CHECK_NETLIST) $views/ofe.v
-    set ::env(VIEW_CHECK_SPEF) $views/ofe.spef
+    set ::env(VIEW_CHECK_SPEF) $views/ofe_$corner.spef
     set ::env(VIEW_CHECK_OUTPUT) $work/$corner.netlist.tsv
     file delete $::env(VIEW_CHECK_OUTPUT)
     session "$corner netlist" "sta $tools $scripts/check_views_timing.tcl"

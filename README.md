@@ -60,7 +60,7 @@ check on the RTL of commit a7625de. No run is signed off.
 | region density (design review R9) | 60 % | north band 59.0 %, south band 58.4 % | make density-check, r7 final | met |
 | mutants caught | 26 of 30, 14 of 20 | mutants check passes (30 of 30 and 20 of 20 in r6) | r7 sign-off and CI | met |
 | line and branch coverage over all runs | 90 % | coverage check passes; 99.3 % lines and branches measured at bcacf7e, no exclusions | r7 sign-off and CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` within `make signoff`; `make view-check` fails, because the models carry no on-chip variation on input constraints and no minimum clock-to-output delay (up to 0.30 ns optimistic, doc/integration.rst) | r7 | built, not from a signed-off layout |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` within `make signoff`, SPEF for each corner; on views rebuilt from r7's database, `make view-check` passes 94 of 94, models within 0.2 ps of the netlist with 5 % OCV at each corner (doc/integration.rst, Views) | r7 database, current scripts | met, not from a signed-off layout |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, electrical and goals open; clocks failed on two new items, now listed | r7 sign-off | open |
 
 ## Status
@@ -140,7 +140,7 @@ stage is redone only when a file that it reads changes.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages into `build/flow` (`FLOW_WORK`), 8 threads (`FLOW_CORES`) |
-| `make views` | GDS, abstract LEF, slow and fast Liberty, netlist, SPEF and SDC of both modes in `build/flow/views` |
+| `make views` | GDS, abstract LEF, slow and fast Liberty, netlist, SPEF of each corner and SDC of both modes in `build/flow/views` |
 | `make cts-report` | clock tree timing, skew and insertion delay at each corner |
 | `make place-check`, `final-check` | floorplan, layer and scan targets on the placed or final layout |
 | `make density-check`, `stall-check` | region density (60 %) and the one-cycle stall on the final layout |
