@@ -304,6 +304,56 @@ and the standard-cell area.
      - 0 (DRC and LVS pass)
      - 3.50, 1.09
      - r7-signoff.rst
+   * - r8 trial A (r7 placement, new clock balance, sizing free)
+     - d058a37's clock and sizing changes on r7's placement
+     - global route
+     - -0.31
+     - -0.64
+     - -0.05
+     - 0
+     - not routed
+     - 3.50
+     - r8-signoff.rst
+   * - r8 trial B (ungated enables, registers at macro pins)
+     - d058a37 without the final balance
+     - global route
+     - -0.29
+     - -1.16
+     - -0.16
+     - 0
+     - not routed
+     - 3.50
+     - r8-signoff.rst
+   * - r8 trial C (B's placement, final balance)
+     - d058a37 on B's placement
+     - clock tree
+     - +0.141 (cts-report, slow)
+     - 0
+     - +0.048 (fast)
+     - not routed
+     - not routed
+     - 3.50
+     - r8-signoff.rst
+   * - r8, make signoff from a clean checkout, global route
+     - d058a37
+     - global route
+     - -0.37
+     - -1.32
+     - -0.04
+     - 0
+     - not routed
+     - 3.50
+     - r8-signoff.rst
+   * - r8, make signoff from a clean checkout (ECO, GDS, sign-off)
+     - d058a37
+     - sign-off
+     - -0.587 (func, slow, extracted)
+     - -20.60
+     - +0.036
+     - 0
+     - 0 (DRC and LVS pass)
+     - 3.50, 1.08
+     - r8-signoff.rst
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).

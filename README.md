@@ -12,10 +12,10 @@ described in doc/specification.rst, its ports and registers in
 doc/interface.rst, the review of its plan in doc/design_review.rst, and its
 integration in the chip in doc/integration.rst.
 
-![Routed layout of run r7: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r8: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r7 (runs/r7-signoff.rst), drawn by
-`make final-image`: SRAM macros blue, window logic green, hazard unit
+The picture is the final layout of run r8 (runs/r8-signoff.rst), drawn by
+the commands of `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
 Fill and diodes are left out.
@@ -29,65 +29,61 @@ into each band, and the product lanes register their own operand selection
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r7 (runs/r7-signoff.rst): `make
-signoff` in one build folder that started from a clean clone of commit
-28acc01 and redid the stages from the clock tree on after fixes, ending at
-commit 5e3415a. Figures marked "bench" come from the sign-off command's bench
-check on the RTL of commit a7625de. No run is signed off.
+Layout and sign-off figures come from run r8 (runs/r8-signoff.rst): one
+`make signoff FLOW_CORES=12` from a clean checkout of commit d058a37 with an
+empty build folder. Figures marked "bench" come from the sign-off command's
+bench check in that run. The block is not signed off.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.810 slow (86 endpoints), +1.623 typ, +2.432 fast; shift: +25.48 slow, +27.22 typ, +28.08 fast | r7 sign-off | open (signoff/pending) |
-| hold, every mode and corner | 0 ns | func: +0.119 slow, +0.072 typ, +0.006 fast; shift: +0.119, +0.072, +0.016 | r7 sign-off | met |
-| slew, capacitance, fanout | Liberty limits | 4 slew misses at slow (one SRAM BIST input, 0.690 ns against 0.595 ns), 36 capacitance misses at slow (28 at SRAM outputs, worst 528 fF against 300 fF) | r7 sign-off | open |
-| clock slew, port skew | 150 ps, 0.5 ns | 193 ps at typ on 3 clock pins; port skew 0.515 ns on 3 output registers | r7 sign-off | open (signoff/pending) |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r7 sign-off | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r7 sign-off | met |
-| routing, antennas | clean | no open or short, antenna check passes | r7 sign-off | met |
-| static IR drop per rail | 3 % | ir check passes at 70.05 mW; r3: 0.097 % VDD, 0.094 % VSS, 300 and 310 feed points | r7 and r3 sign-off | met |
-| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, a7625de | met |
-| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, a7625de | met |
-| latency, acceptance to flow record | 32 cycles | 30 | bench workload, a7625de | met |
-| no event lost or reordered under stall | none | none in 12 runs | bench, a7625de | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r7 sign-off | met |
-| placed cells | about 31,000 | 62,060 synthesized | r7 | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.093 mm2 in the final layout | r7 | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r7 | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (5.65 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r7 | met |
-| full scan with clock gating | full | 5,822 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r7 | met |
-| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | every IN, HZ and tracker register reached in one period, no exception; worst slack -0.246 ns at a bank clock-gate enable | make stall-check, r7 | open (timing) |
-| region density (design review R9) | 60 % | north band 59.0 %, south band 58.4 % | make density-check, r7 final | met |
-| mutants caught | 26 of 30, 14 of 20 | mutants check passes (30 of 30 and 20 of 20 in r6) | r7 sign-off and CI | met |
-| line and branch coverage over all runs | 90 % | coverage check passes; 99.3 % lines and branches measured at bcacf7e, no exclusions | r7 sign-off and CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | all written by `make views` within `make signoff`, SPEF for each corner; on views rebuilt from r7's database, `make view-check` passes 94 of 94, models within 0.2 ps of the netlist with 5 % OCV at each corner (doc/integration.rst, Views) | r7 database, current scripts | met, not from a signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; slack, electrical and goals open; clocks failed on two new items, now listed | r7 sign-off | open |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.587 slow (114 endpoints, -20.60 ns), +1.130 typ, +2.016 fast; shift: +25.19 slow, +26.78 typ, +27.67 fast | r8 sign-off | open (signoff/pending) |
+| hold, every mode and corner | 0 ns | func: +0.205 slow, +0.106 typ, +0.036 fast; shift: +0.216, +0.112, +0.036 | r8 sign-off | met |
+| slew, capacitance, fanout | Liberty limits | no slew miss; 5 capacitance misses at slow (worst 320 fF against 300 fF), none at typ or fast | r8 sign-off | open (signoff/pending) |
+| clock slew, port skew | 150 ps, 0.5 ns | 101 ps at typ; port skew 0.170 ns | r8 sign-off | met |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r8 sign-off | met |
+| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r8 sign-off | met |
+| routing, antennas | clean | no open or short, antenna check passes | r8 sign-off | met |
+| static IR drop per rail | 3 % | 1.8 mV (0.15 %) at 75.24 mW | r8 sign-off | met |
+| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r8 | met |
+| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r8 | met |
+| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r8 | met |
+| no event lost or reordered under stall | none | none in 12 runs (runs/bench-rates.rst) | bench | met |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r8 sign-off | met |
+| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r8 sign-off, goals | met |
+| placed cells | about 31,000 | 63,282 synthesized, 79,160 placed | r8 | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.082 mm2 in the final layout | r8 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r8 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.05 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r8 | met |
+| full scan with clock gating | full | 5,822 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r8 | met |
+| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r8 | met |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 546 registers reached in one period, no exception, worst +0.012 ns | make stall-check, r8 | met |
+| region density (design review R9) | 60 % | north and south band 58.5 % | make density-check, r8 | met |
+| mutants caught | as locked | mutants check passes (100 %) | r8 sign-off and CI | met |
+| line and branch coverage over all runs | 90 % | 99.3 % lines and branches, no exclusions | r8 sign-off and CI | met |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; views rebuilt from r8's database by the view scripts of commit 9a3b39e pass `make view-check` (94 of 94) | r8 | built, not from a signed-off layout |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; slack and electrical open; clocks failed only on its stale pending row (removed); record holds r7's figures | r8 sign-off | open |
 
 ## Status
 
-Run r7 took the block from the sources to GDS, the hand-off views and the
-full sign-off report. DRC, LVS, routing, antennas, parasitics, IR drop,
-power, hold in every mode and corner, region density and every functional
-check pass. Setup at the slow corner misses by 0.810 ns on 86 endpoints
-(r6: 0.945 ns on 153), 4 slew and 36 capacitance limits are missed, and the
-clocks check fails on 3 clock pins at 193 ps of slew and 3 port registers at
-0.515 ns of skew. Every miss is listed in signoff/pending with its figure,
-and runs/signoff.csv holds r7's recorded figures.
+Run r8 is the first run since r6 that is one uninterrupted `make signoff`
+from a clean checkout. It closed the clock slew and port skew items, the
+stall check, every slew miss and 31 of 36 capacitance misses of run r7,
+and kept hold met at every corner. Setup at the slow corner still misses by
+0.587 ns on 114 endpoints (r7: 0.810 ns on 86), and 5 capacitance limits
+are missed by up to 20 fF. Every miss is listed in signoff/pending with its
+figure. runs/signoff.csv still holds run r7's figures.
 
-The worst setup path and the stall check now end at the enable of a bank
-clock gate. Since r7 the clock stage moves every clock gate next to its
-registers, because a gate left beside its enable logic drove a 760 um wire
-into its subtree and broke hold by 2.85 ns at global route
-(runs/r7-grt.rst). The enable nets are long instead. The placer also does not
-keep the per-band BIST registers in their band. Most capacitance misses are
-SRAM outputs that the ECO leaves to repair_design.
+The clock regions are now balanced to within 0.07 ns, so the remaining
+setup misses are long data paths: a bank's scrub word through the scrubber
+in the west strip back to the bank's address register, the BIST input ports
+to their band registers, the window control to the bank registers, the
+south banks to the align unit, and the lanes' operand selection
+(runs/r8-signoff.rst). No release has been made.
 
 The clock tree is built in three regions below a trunk in the east strip
 (doc/specification.rst, section Clock tree). A single tree over the core
 could not be routed as estimated: its branches had to go round the macro
-columns, and global routing showed hold misses of up to 2.5 ns. Run r3
-splits the clock gates by region and left one hold miss of 4 ps after its
-ECO.
+columns, and global routing showed hold misses of up to 2.5 ns.
 
 The trial synthesis counted 70,126 cells with 15 product lanes and 58,899
 with 9, both about twice the estimate of 31,000, so `LANES` is 9. The rate is
