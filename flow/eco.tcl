@@ -6,12 +6,12 @@ set block [ord::get_db_block]
 set done $::env(RESULTS_DIR)/5_5_eco.done
 file delete $done
 
-# Time the routed layout at both corners
+# Time the routed layout at both corners, each with its own extraction
 # Nets that the repair changes lose their extracted parasitics and are estimated from placement.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract_$corner.spef
 }
 
 # Report the worst slack of each check at each corner
@@ -168,15 +168,17 @@ global_connect
 # parasitics (EST-0104). Every net is estimated again, and the extraction is read back over the unchanged ones.
 estimate_parasitics -placement
 foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract_$corner.spef
 }
 
 # Repair slew and capacitance, then setup, then hold
 # The slew margin covers the typical corner, where the macros' inputs allow 0.476 ns against 0.595 ns at the slow
 # corner. Buffer removal is left out so that the drivers above stay. Hold is repaired at up to OFE_ECO_HOLD_REPAIRS
 # endpoints a pass, because one at a time took over an hour for about 1,400 endpoints at global route.
+# Setup is repaired to OFE_ECO_SETUP_MARGIN, since repaired nets are timed from placement estimates at nominal
+# capacitance until the next round extracts them.
 repair_design -slew_margin $::env(OFE_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(OFE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_repairs_per_pass $::env(OFE_ECO_HOLD_REPAIRS) -verbose
 
 # Legalize only the new and resized cells

@@ -25,7 +25,7 @@ FLOW_FLOORPLAN_INPUTS = flow/flow.mk flow/settings/floorplan.mk flow/outline.tcl
 FLOW_PLACE_INPUTS = flow/settings/place.mk flow/scan_chains.tcl flow/pins.tcl flow/place_anchors.tcl flow/place_release.tcl
 FLOW_CTS_INPUTS = flow/settings/cts.mk flow/cts_trunk.tcl flow/cts.tcl
 FLOW_GRT_INPUTS = flow/settings/route.mk flow/grt.tcl
-FLOW_FINAL_INPUTS = flow/settings/final.mk flow/extract.tcl flow/eco.tcl
+FLOW_FINAL_INPUTS = flow/settings/final.mk flow/extract.tcl flow/cut_resistance.tcl flow/eco.tcl
 
 # Name each stage's result by the content of its inputs and of the stages before it
 # A stage runs again when the content of an input changes, whatever the file dates, and a stamp that exists marks a
@@ -148,7 +148,7 @@ $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	$(call flow_forget,7)
 	cp $(FLOW_WORK)/ofe.routed.odb $(FLOW_RESULTS)/5_2_route.odb
 	for round in $$(seq $(OFE_ECO_ROUNDS)); do \
-	    rm -f $(FLOW_RESULTS)/5_4_extract.spef $(FLOW_RESULTS)/5_5_eco.done; \
+	    rm -f $(FLOW_RESULTS)/5_4_extract*.spef $(FLOW_RESULTS)/5_5_eco.done; \
 	    $(ORFS_RUN)=5_4_extract_$$round RUN_SCRIPT=$(abspath flow/extract.tcl) || exit 1; \
 	    test -s $(FLOW_RESULTS)/5_4_extract.spef || exit 1; \
 	    $(ORFS_RUN)=5_5_eco_$$round RUN_SCRIPT=$(abspath flow/eco.tcl) || exit 1; \

@@ -17,11 +17,10 @@ VIEWS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x6
 VIEWS_LIBERTY_slow = $(VIEWS_CELLS)_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
 VIEWS_LIBERTY_fast = $(VIEWS_CELLS)_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
 
-# Capacitance of each corner against the kit's nominal extraction rules
-# The sign-off extracts once with these rules and scales the capacitance of the slow and fast corners by the spread
-# of the kit's other rule sets. The resistance stays nominal.
-VIEWS_CAPACITANCE_slow = 1.12
-VIEWS_CAPACITANCE_fast = 0.88
+# Capacitance of each corner against the kit's nominal extraction rules, as the ECO reads it (flow/settings/final.mk)
+VIEWS_CAPACITANCE_slow = $(OFE_CAPACITANCE_slow)
+VIEWS_CAPACITANCE_fast = $(OFE_CAPACITANCE_fast)
+VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Tools and their inputs
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF_slow=$(VIEWS_DIR)/ofe_slow.spef VIEWS_SPEF_fast=$(VIEWS_DIR)/ofe_fast.spef \
@@ -75,11 +74,11 @@ $(VIEWS_DIR)/ofe.v: $(VIEWS_DB) $(VIEWS_SOURCE) flow/views_netlist.tcl
 	    || { rm -f $@; exit 1; }
 
 # Nominal parasitics of the routed layout
-$(VIEWS_DIR)/ofe.spef: $(VIEWS_DB) $(VIEWS_SOURCE) flow/views_spef.tcl
+$(VIEWS_DIR)/ofe.spef: $(VIEWS_DB) $(VIEWS_SOURCE) flow/views_spef.tcl flow/cut_resistance.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: parasitics ($(VIEWS_PARASITICS)) from $(VIEWS_DB), log $(VIEWS_LOGS)/$(@F).log"
 	@set -o pipefail; $(VIEWS_ENV) VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
-	    $(VIEWS_OPENROAD) flow/views_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(@F).log || { rm -f $@; exit 1; }
+	    VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) $(VIEWS_OPENROAD) flow/views_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(@F).log || { rm -f $@; exit 1; }
 
 # Parasitics of one corner, ofe_slow.spef or ofe_fast.spef
 # Only the capacitance unit in the header changes, as in the sign-off's own files.

@@ -12,6 +12,8 @@ set spef $::env(VIEWS_OUTPUT)
 set parasitics $::env(VIEWS_PARASITICS)
 if {$parasitics eq "extract"} {
     puts "views: extracting parasitics with $::env(VIEWS_RCX_RULES)"
+    source [file join [file dirname [info script]] cut_resistance.tcl]
+    ofe_cut_resistance $::env(VIEWS_TECH_LEF)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
     write_spef $spef

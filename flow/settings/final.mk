@@ -2,8 +2,16 @@
 
 export OFE_ECO_HOLD_REPAIRS = 20
 export OFE_ECO_SLEW_MARGIN = 20
-# A further round sees the nets that the one before rerouted, but a round takes over an hour here, so one is set.
-export OFE_ECO_ROUNDS = 1
+export OFE_ECO_SETUP_MARGIN = 0.05
+# A further round extracts the nets that the one before rerouted and repairs what they still miss. A round that finds
+# no violation leaves the database as it is. A round took 23 minutes in run r8.
+export OFE_ECO_ROUNDS = 2
 export OFE_ECO_GATE_REACH = 50
 # Register clock pins above this slew at the slow corner (ns) get a buffer of their own
 export OFE_ECO_CLOCK_SLEW = 0.15
+
+# Capacitance of each corner against the kit's nominal extraction rules
+# The sign-off extracts once with the flow's rules and scales the capacitance of the slow and fast corners by the
+# spread of the kit's other rule sets; the resistance stays nominal. The ECO and the hand-off SPEF use the same.
+export OFE_CAPACITANCE_slow = 1.12
+export OFE_CAPACITANCE_fast = 0.88
