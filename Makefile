@@ -46,10 +46,12 @@ SIGNOFF_OUT = build/signoff/ofe
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 OWN_CHECKS = scan_shift xcheck final-check density-check stall-check view-check
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv in place of comparing them
+SIGNOFF_ARGS ?=
 
 signoff: final views
 	set -o pipefail; status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) >build/$$check.log 2>&1 || status=1; \
 	    tail -3 build/$$check.log; \

@@ -1100,9 +1100,15 @@ routing. The abstract LEF carries no antenna figures, so a long chip-level
 wire into an input could otherwise break the antenna rule without being seen
 at either level.
 
-After detailed routing the layout is extracted in a session of its own, and
-the timing ECO runs on the routed database only if a setup or hold check is
-negative at either corner or a slew or capacitance limit is broken. It first
+After detailed routing the layout is extracted in a session of its own, with
+the parasitics that sign-off reads. Every cut layer gets the resistance of
+the kit's technology LEF (20 ohm for Via1 to Via4), where the platform's RC
+script leaves a tenth of it in the database. Each corner then gets its own
+SPEF, with capacitance scaled 1.12 at the slow corner and 0.88 at the fast
+one and resistance nominal. Until run r8 the ECO read one nominal SPEF at
+both corners, and read setup 0.6 ns better than sign-off did. The timing ECO
+runs on the routed database only if a setup or hold check is negative at
+either corner or a slew or capacitance limit is broken. It first
 gives every net that breaks a slew or capacitance limit a stronger driver: a
 buffer is replaced by the next larger one, up to sg13g2_buf_16, and any other
 driver gets an sg13g2_buf_8 beside it. repair_design cannot see these nets,
@@ -1115,8 +1121,8 @@ corner (run r3, limit 150 ps). A register clock pin whose slew exceeds
 sg13g2_buf_8 beside it that drives it alone. In run r7 three pins at the far
 end of a leaf buffer's wire read up to 193 ps at the typical corner. The ECO
 then repairs slew and capacitance with
-the margins of global routing, setup without removing buffers, and hold at up
-to 20 endpoints a pass. It legalizes the new and resized cells with every
+the margins of global routing, setup to a margin of 0.05 ns without removing
+buffers, and hold at up to 20 endpoints a pass. It legalizes the new and resized cells with every
 unchanged cell locked, so that legalization displaces nothing else (with all
 cells free it moved cells up to 184 um in run r4). It then unroutes the nets
 whose pins changed or moved, clock nets included, and routes them again with
@@ -1124,11 +1130,10 @@ antenna repair. The clock nets'
 non-default rules are dropped first, because incremental global routing
 stopped with GRT-0183 after it had disabled some of them itself. Their wires
 are already routed and keep their spacing. The repaired
-nets are timed from placement estimates during the repair, so the stage can
-repeat the ECO on a fresh extraction (OFE_ECO_ROUNDS). In run r6 one round
-ended near zero slack by its own timing, and sign-off then read -0.945 ns on
-nets that had detoured once routed, which a second round would see with
-their routed load. One round is set, because a round takes over an hour.
+nets are timed from placement estimates at nominal capacitance during the
+repair, so the stage runs two ECO rounds (OFE_ECO_ROUNDS), the second on a
+fresh extraction of the rerouted nets. A round that finds no violation
+leaves the database as it is. A round took 23 minutes in run r8.
 
 The ECO makes its drive and clock-gate buffers itself rather than through
 insert_buffer, which stopped with EST-0104 (inconsistent parasitics state)
