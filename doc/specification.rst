@@ -1131,9 +1131,11 @@ non-default rules are dropped first, because incremental global routing
 stopped with GRT-0183 after it had disabled some of them itself. Their wires
 are already routed and keep their spacing. The repaired
 nets are timed from placement estimates at nominal capacitance during the
-repair, so the stage runs two ECO rounds (OFE_ECO_ROUNDS), the second on a
-fresh extraction of the rerouted nets. A round that finds no violation
-leaves the database as it is. A round took 23 minutes in run r8.
+repair, so the stage runs three ECO rounds (OFE_ECO_ROUNDS), each on a
+fresh extraction of the nets that the round before rerouted. A round that
+finds no violation leaves the database as it is. On run r8's routed
+database the first round reached +0.053 ns by its own timing, and the next
+extraction read -0.728 ns on about 20 endpoints, down from 166.
 
 The ECO makes its drive and clock-gate buffers itself rather than through
 insert_buffer, which stopped with EST-0104 (inconsistent parasitics state)

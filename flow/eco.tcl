@@ -62,9 +62,15 @@ global_route -start_incremental
 # Put a buffer beside a pin, between the pin and its net
 # The buffer is made by hand, because insert_buffer stopped with EST-0104 (inconsistent parasitics state) on
 # extracted nets in run r7.
-proc eco_buffer {iterm name type} {
+# Each buffer takes the first free name after its prefix, because a later round finds the buffers of the one before.
+proc eco_buffer {iterm prefix type} {
     set block [ord::get_db_block]
     set box [$iterm getBBox]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+        incr index
+    }
+    set name ${prefix}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     $buffer setLocation [$box xCenter] [$box yCenter]
     $buffer setPlacementStatus PLACED
@@ -96,7 +102,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set sink_buffers 0
 foreach iterm $sink_pins {
-    eco_buffer $iterm eco_sink_$sink_buffers CLOCK
+    eco_buffer $iterm eco_sink CLOCK
     incr sink_buffers
 }
 puts "eco: $sink_buffers register clock pins buffered"
@@ -132,7 +138,7 @@ dict for {name net} $drivers {
         incr swapped
         continue
     }
-    eco_buffer $iterm eco_drive_$inserted SIGNAL
+    eco_buffer $iterm eco_drive SIGNAL
     incr inserted
 }
 global_connect
@@ -157,7 +163,7 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
         set far [expr {max($far, $distance)}]
     }
     if {$far <= $reach} continue
-    eco_buffer $output eco_clock_$buffered CLOCK
+    eco_buffer $output eco_clock CLOCK
     puts "eco: clock gate [get_full_name $gate] drives [format %.1f [expr {$far / double([$block getDbUnitsPerMicron])}]] um, buffered"
     incr buffered
 }
