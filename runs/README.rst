@@ -354,6 +354,30 @@ and the standard-cell area.
      - 0 (DRC and LVS pass)
      - 3.50, 1.08
      - r8-signoff.rst
+   * - trial D, the ECO against sign-off's parasitics on r8's routed database, three rounds
+     - 0656199 on r8's routed database
+     - routed, after three ECO rounds
+     - -0.10 (func, slow, extracted, OpenSTA)
+     - -0.34
+     - +0.050 (fast)
+     - 0
+     - 0 (router)
+     - 3.50
+     - trial-d-eco.rst
+   * - r9 and r10, make signoff from a clean checkout
+     - 5dc012c, bbf3e1a
+     - placement (r9), detailed route (r10), both stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - trial-d-eco.rst
+
+Run r9 was stopped in placement to leave the cores to trial D, and run r10
+in detailed routing once trial D had shown that its second ECO round would
+stop on a buffer name made by the first.
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).
