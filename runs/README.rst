@@ -375,9 +375,11 @@ and the standard-cell area.
      - 
      - trial-d-eco.rst
 
-Run r9 was stopped in placement to leave the cores to trial D, and run r10
-in detailed routing once trial D had shown that its second ECO round would
-stop on a buffer name made by the first.
+Run r9 was stopped in placement, because its commit still listed slack,
+electrical and record as pending, and a pending row fails its check once
+the check passes. Run r10 (pending list empty, sign-off with ``--record``)
+was stopped in detailed routing once trial D had shown that its second ECO
+round would stop on a buffer name made by the first.
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).
