@@ -70,14 +70,21 @@ what they became once routed.
      - 16
      - 9 cells sized up, 7 pin swaps
      - +0.057 ns
-   * - after 3
+   * - 4
      - -0.10 ns, TNS -0.34 ns
      - 10
+     - 2 cells sized up, 9 pin swaps, 4 nets changed
+     - +0.057 ns
+   * - after 4
+     - -0.16 ns, TNS -1.18 ns
+     - 
      -
      -
 
-The reading after the third round comes from a fourth extraction, timed in
-OpenSTA with the flow's constraints. Hold stayed at +0.200 ns slow and
+The readings after the third and fourth rounds come from a fresh
+extraction, timed in OpenSTA with the flow's constraints. A fourth round,
+beyond the three that the stage runs, made the result worse, so the ECO
+alone stalls near -0.1 ns on the path below. Hold stayed at +0.200 ns slow and
 +0.050 ns fast, and every round routed clean (round 3: 629 violations in
 the first pass, none after the fifth stubborn-tile pass).
 
