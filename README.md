@@ -65,6 +65,14 @@ bench check in that run. The block is not signed off.
 
 ## Status
 
+Run r11 (runs/r11-signoff.rst), one `make signoff` from a clean checkout of
+commit 0656199, supersedes the r8 figures of the table above where they
+differ: setup at the slow corner misses by 0.101 ns on 9 endpoints (bank 1's
+scrub path), hold meets, and there is no slew or capacitance miss. Its
+verdict is SIGNOFF FAIL on slack alone. The block is not signed off, and no
+release is declared. The table above and doc/integration.rst still quote
+run r8.
+
 Run r8 is the first run since r6 that is one uninterrupted `make signoff`
 from a clean checkout. It closed the clock slew and port skew items, the
 stall check, every slew miss and 31 of 36 capacitance misses of run r7,
