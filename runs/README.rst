@@ -374,6 +374,16 @@ and the standard-cell area.
      - 
      - 
      - trial-d-eco.rst
+   * - r11, make signoff from a clean checkout (ECO against sign-off's parasitics, GDS, sign-off)
+     - 0656199
+     - sign-off
+     - -0.101 (func, slow, extracted)
+     - -0.285
+     - +0.053 (fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 3.50
+     - r11-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

@@ -3,7 +3,9 @@ Run r11: the ECO against sign-off's parasitics, from a clean checkout
 
 Run r11 is ``make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`` on a clean
 clone of commit 0656199, with an empty build folder. It started at 05:07
-and ended at about 10:30 (about 5 h 25 min). Its changes against run r8 are all in the ECO
+and ended at 09:48 (4 h 41 min): synthesis to global route 49 min,
+detailed routing 1 h 59 min, three ECO rounds 1 h 13 min, GDS, views,
+sign-off and the own checks 39 min. Its changes against run r8 are all in the ECO
 stage and the hand-off SPEF (runs/trial-d-eco.rst): extraction with the
 kit's via resistance, one SPEF per corner with the capacitance scaled as
 sign-off scales it, a setup margin of 0.05 ns and three rounds. The sign-off
@@ -33,9 +35,18 @@ Setup misses by 0.101 ns on 9 endpoints (r8: 0.587 ns on 114), all on the
 scrub path of bank 1 that trial D left. Electrical and clocks pass, with
 no slew or capacitance miss (r8: 5 capacitance misses). runs/signoff.csv
 holds this run's figures, and the picture runs/ofe-routed.png is this
-run's final layout. The own checks scan_shift and xcheck passed; the
-output of the other own checks was not read before this record was
-written. The hand-off views were written (ofe_func.sdc reads back at
+run's final layout. The project's own checks all passed on the final layout (their logs were
+read after this record was first written)::
+
+    PASS scan_shift: 9 chains
+    xcheck: 782 cycles checked, 0 with an unknown control output, 0 other failures
+    check_floorplan: all checks passed
+    check_density: PASS north band density 0.586 ... limit 0.60
+    check_density: PASS south band density 0.585 ... limit 0.60
+    check_stall: PASS 546 registers held or started by the decision (at least 170)
+    check_stall: PASS worst setup slack through the decision nets 0.657 ns at u_window/u_scrubber/done[1]$_DFFE_PN0P_/D
+    check_views: 94 checks, 94 passed, 0 failed
+ The hand-off views were written (ofe_func.sdc reads back at
 -0.101 ns setup and +0.053 ns hold), and doc/integration.rst still quotes
 run r8's figures. No --release run was made, since setup is open, and no
 release is declared.
