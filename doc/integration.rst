@@ -9,10 +9,9 @@ leaves TopMetal2 to you. This note gives what you need to place, supply, clock
 and time the block in the chip. The ports and registers are specified in
 doc/interface.rst and the design in doc/specification.rst.
 
-Every figure below comes from run r8 (runs/r8-signoff.rst), one ``make
-signoff`` from a clean checkout of commit d058a37, unless its table says
-otherwise. The view figures come from views that the scripts of commit
-9a3b39e wrote from run r8's final database. Run r8 is not signed off
+Every figure below comes from run r11 (runs/r11-signoff.rst), one ``make
+signoff`` from a clean checkout of commit 0656199, and from the views that
+this run wrote, unless its table says otherwise. Run r11 is not signed off
 (README.md).
 
 
@@ -22,7 +21,7 @@ Outline and pins
 Place the block in orientation R0 (N). The abstract declares no symmetry, and
 the pin edges below hold only in that orientation.
 
-.. list-table:: Outline (run r8)
+.. list-table:: Outline (run r11)
    :header-rows: 1
    :widths: 40 60
 
@@ -44,7 +43,7 @@ Every signal pin is a rectangle of 0.72 um by 0.20 um that touches the die
 edge. The positions are pin centres from the block's origin. The exact shapes
 are in the abstract.
 
-.. list-table:: Signal pins by edge (run r8)
+.. list-table:: Signal pins by edge (run r11)
    :header-rows: 1
    :widths: 12 12 30 14 32
 
@@ -114,7 +113,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide,
 running north to south from y = 11.12 to 1,538.68 um (nine VSS straps reach
 0.41 um further at each end). VDDARRAY of the macros is joined to VDD inside.
 
-.. list-table:: Supply straps (run r8)
+.. list-table:: Supply straps (run r11)
    :header-rows: 1
    :widths: 14 14 72
 
@@ -157,7 +156,7 @@ the levels add. The block's own share was analysed at the power of the
 sign-off workload, so the remainder is what the chip grid may drop between
 its supply pads and the feed points above.
 
-.. list-table:: Block power and static IR drop (run r8 sign-off, typical corner, 1.20 V)
+.. list-table:: Block power and static IR drop (run r11 sign-off, typical corner, 1.20 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -165,16 +164,16 @@ its supply pads and the feed points above.
      - VDD
      - VSS
    * - Block power, workload run of the testbench
-     - 75.24 mW (macros 17.05 mW, clock 25.05 mW, leakage 0.02 mW)
-     - 75.24 mW
+     - 75.28 mW (macros 17.05 mW, clock 25.07 mW, leakage 0.02 mW)
+     - 75.28 mW
    * - Worst static drop in the block
-     - 1.56 mV (0.130 %)
+     - 1.58 mV (0.132 %)
      - 1.81 mV (0.151 %)
    * - Where
-     - port_diode_bist_din_49 at (18.00, 975.24) um
+     - clkbuf_3_6_0_u_window/g_bank[2].u_bank/capture_clk at (850.80, 1,012.53) um
      - clkbuf_4_10__f_u_window/g_bank[2].u_bank/capture_clk at (813.84, 1,009.65) um
    * - Left to the chip of the 3 % budget, 32.4 mV at 1.08 V
-     - 30.8 mV (2.86 %)
+     - 30.8 mV (2.85 %)
      - 30.6 mV (2.83 %)
 
 The power comes from the testbench's sustained workload at one event every
@@ -209,7 +208,7 @@ between early and late with 5 % on-chip variation, with the sign-off's
 parasitics of each corner. The macros are clocked about 0.6 ns ahead of their
 capture flops on purpose (doc/specification.rst, Clock tree).
 
-.. list-table:: Insertion delay in ns (run r8 sign-off)
+.. list-table:: Insertion delay in ns (run r11 sign-off)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -218,17 +217,17 @@ capture flops on purpose (doc/specification.rst, Clock tree).
      - typical 1.20 V 25 C
      - fast 1.32 V -40 C
    * - clk, 5,730 registers, mean
-     - 3.007
-     - 1.924
-     - 1.330
+     - 3.018
+     - 1.930
+     - 1.334
    * - clk, 5,730 registers, range
-     - 2.752 to 3.177
-     - 1.752 to 2.035
-     - 1.213 to 1.415
+     - 2.758 to 3.183
+     - 1.755 to 2.039
+     - 1.216 to 1.415
    * - clk, 8 macros (A_CLK)
-     - 2.217 to 2.342
-     - 1.420 to 1.501
-     - 0.985 to 1.029
+     - 2.220 to 2.346
+     - 1.422 to 1.503
+     - 0.987 to 1.031
    * - s_axi_aclk, 92 registers, mean
      - 3.288
      - 2.077
@@ -240,8 +239,8 @@ capture flops on purpose (doc/specification.rst, Clock tree).
 
 The Liberty models give the same figures as min_clock_tree_path and
 max_clock_tree_path on clk and s_axi_aclk, from each corner's parasitics and
-without variation (rising edges, slow: clk 2.005 to 2.965 ns, s_axi_aclk
-3.233 to 3.302 ns; fast: clk 0.930 to 1.359 ns, s_axi_aclk 1.395 to
+without variation (rising edges, slow: clk 2.008 to 2.971 ns, s_axi_aclk
+3.233 to 3.302 ns; fast: clk 0.932 to 1.360 ns, s_axi_aclk 1.395 to
 1.426 ns). Balance
 your tree against the mean register arrival, because the port budgets count
 from it.
@@ -250,8 +249,8 @@ At the ports your clock must deliver:
 
 * clk and s_axi_aclk with aligned rising edges. The crossing paths leave
   little hold margin, so s_axi_aclk may reach its port at most 0.116 ns after
-  clk and at most 0.237 ns before it (fast corner, sign-off parasitics; 0.298
-  and 0.856 ns at the slow corner). Each figure is the smaller of the worst
+  clk and at most 0.236 ns before it (fast corner, sign-off parasitics; 0.298
+  and 0.855 ns at the slow corner). Each figure is the smaller of the worst
   hold slack one way and the worst setup slack the other way between the two
   clocks, in mode func.
 * Jitter and skew within the uncertainty that the block was timed with,
@@ -318,7 +317,7 @@ block's constraints. A budget is the time that the path outside the block may
 take, counted from the clock edge at the block's registers (their mean
 arrival above), as when your tree balances those registers with your own.
 With an input budget of 3.5 ns, an event may therefore reach its port as late
-as 3.5 ns after the edge at the registers, that is 6.51 ns after the edge at
+as 3.5 ns after the edge at the registers, that is 6.52 ns after the edge at
 the clk port at the slow corner. Every minimum delay is 0 ns.
 
 .. list-table:: Port budgets (signoff/ofe.limits.toml, constraints/)
@@ -372,10 +371,10 @@ the clk port at the slow corner. Every minimum delay is 0 ns.
      - none
 
 Some ports carry long wires inside the block. The heaviest input pins are
-bist_bm[21] at 0.734 pF, bist_bm[63] at 0.426 pF and bist_din[58] at
-0.419 pF (slow model), and your drivers must be at least as strong as
+bist_bm[63] at 0.440 pF, bist_din[58] at 0.433 pF and bist_din[63] at
+0.407 pF (slow model), and your drivers must be at least as strong as
 sg13g2_buf_4 on them. On an output the model gives the block's own wire from
-its output buffer to the pin as the pin's capacitance (up to 0.552 pF,
+its output buffer to the pin as the pin's capacitance (up to 0.548 pF,
 bist_dout[54]), and its clock-to-output tables expect that capacitance in the
 load. OpenSTA adds it. A tool that ignores the capacitance of output pins
 sees flow_data[1] 1.12 ns early at the slow corner.
@@ -390,7 +389,7 @@ views/work, and ``make signoff`` does this before it runs the sign-off.
 VIEWS_DB and VIEWS_GDS select another database. ``make view-check`` then
 reads the views back as you would and compares the timing models with the
 netlist (VIEW_CHECK_DIR selects another folder). The figures of this section
-come from those views of run r8.
+come from those views of run r11.
 
 .. list-table:: Views
    :header-rows: 1
@@ -442,9 +441,9 @@ Liberty ($FLOW_HOME/platforms/ihp-sg13g2/lib), with which the layout was
 repaired and signed off. The kit's own copies in $PDK_ROOT are a later revision and time
 the block 0.13 ns worse at the slow corner. Read in one session per corner
 with ofe.v and the corner parasitics, ofe_func.sdc gives the sign-off's worst
-slack of run r8 (setup -0.587 ns slow and +2.018 ns fast, hold +0.205 ns
-slow and +0.036 ns fast), and ofe_shift.sdc gives +25.186 ns and +27.668 ns
-of setup and +0.216 ns and +0.036 ns of hold.
+slack of run r11 (setup -0.101 ns slow and +2.282 ns fast, hold +0.200 ns
+slow and +0.053 ns fast), and ofe_shift.sdc gives +25.603 ns and +27.932 ns
+of setup and +0.228 ns and +0.053 ns of hold.
 
 Margins in the models
 ---------------------
@@ -465,7 +464,7 @@ changes each model after write_timing_model:
   10 fF, it gives the netlist's arrival at the pin without derates, over the
   longest path in ofe_slow.lib and over the shortest path in ofe_fast.lib.
   The slow model is then safe for setup and the fast model for hold. In run
-  r8 both paths to every output arrive within 1 ps of each other, so both
+  r11 both paths to every output arrive within 1 ps of each other, so both
   models also hold for the other check. The largest move, 0.015 ns slow and
   0.017 ns fast at bist_dout[39], stands for the delay of its long wire from
   the output buffer to the pin, which write_timing_model counts only as
@@ -475,7 +474,7 @@ changes each model after write_timing_model:
 The script stops with an error when a port of the model was not timed in the
 netlist or when the model holds an arc or table that it does not know.
 
-.. list-table:: Margins added to the input constraints in ns (run r8 views)
+.. list-table:: Margins added to the input constraints in ns (run r11 views)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -485,12 +484,12 @@ netlist or when the model holds an arc or table that it does not know.
      - Setup, fast
      - Hold, fast
    * - evt_valid, evt_data
-     - 0.143 to 0.182
-     - 0.172 to 0.184
-     - 0.063 to 0.081
-     - 0.077 to 0.081
+     - 0.143 to 0.184
+     - 0.173 to 0.184
+     - 0.063 to 0.082
+     - 0.077 to 0.082
    * - flow_ready
-     - 0.277 to 0.290
+     - 0.278 to 0.290
      - 0.187 to 0.189
      - 0.112 to 0.117
      - 0.083 to 0.083
@@ -500,15 +499,15 @@ netlist or when the model holds an arc or table that it does not know.
      - 0.077 to 0.136
      - 0.076 to 0.115
    * - bist_* inputs
-     - 0.152 to 0.299
-     - 0.150 to 0.243
-     - 0.068 to 0.139
-     - 0.068 to 0.105
+     - 0.152 to 0.279
+     - 0.150 to 0.235
+     - 0.068 to 0.128
+     - 0.068 to 0.109
    * - scan_in
-     - 0.165 to 0.251
-     - 0.165 to 0.251
-     - 0.072 to 0.104
-     - 0.072 to 0.104
+     - 0.165 to 0.249
+     - 0.165 to 0.249
+     - 0.072 to 0.103
+     - 0.072 to 0.103
    * - rst_n, s_axi_aresetn (recovery)
      - 0.016 to 0.033
      - none
@@ -521,7 +520,7 @@ for the models, because their constraints already carry the block's
 variation. ``make view-check`` times every port through each model and
 through ofe.v with that corner's parasitics, both with the block's
 constraints and derates and a port delay of 0, and allows the model to be
-0.10 ns pessimistic or 0.01 ns optimistic. On the views of run r8 it
+0.10 ns pessimistic or 0.01 ns optimistic. On the views of run r11 it
 passes all 94 checks, and no port's slack through the model differs from the
 netlist's by more than 0.1 ps at either corner.
 
@@ -534,7 +533,7 @@ aligned, scan_en and test_mode at 1. test_mode connects the raw resets to every
 flop and holds every macro enable low, so shifting never writes the array.
 In functional mode hold both at 0.
 
-.. list-table:: Scan chains of the run r8 netlist
+.. list-table:: Scan chains of the run r11 netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -576,15 +575,14 @@ requests meet are in doc/interface.rst, BIST port.
 What was not checked
 ====================
 
-* Run r8 misses setup by 0.587 ns at the slow corner on 114 internal
-  endpoints and 5 capacitance limits at the slow corner (runs/r8-signoff.rst).
-  The views are written from that layout.
+* Run r11 misses setup by 0.101 ns at the slow corner on 9 internal
+  endpoints (runs/r11-signoff.rst). The views are written from that layout.
 * ``make view-check`` compares the models with the netlist at the
   constraints' output load of 10 fF only. With more load the models give too
   short a clock-to-output delay where the wire from the output buffer to the
   pin is long, because its resistance is not in them. At 50 fF, bist_dout[39]
-  arrives 0.060 ns and flow_data[3] 0.010 ns later in the netlist than in the
-  slow model (0.133 and 0.021 ns at 100 fF). Time the block flat with ofe.v and
+  arrives 0.060 ns and flow_data[3] 0.011 ns later in the netlist than in the
+  slow model (0.133 and 0.022 ns at 100 fF). Time the block flat with ofe.v and
   the corner parasitics if your load on an output exceeds 10 fF.
 * The input margins are the block's 5 % derates. If you time the chip with
   other derates, the models' constraints do not follow them.
