@@ -12,9 +12,9 @@ described in doc/specification.rst, its ports and registers in
 doc/interface.rst, the review of its plan in doc/design_review.rst, and its
 integration in the chip in doc/integration.rst.
 
-![Routed layout of run r8: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r11: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r8 (runs/r8-signoff.rst), drawn by
+The picture is the final layout of run r11 (runs/r11-signoff.rst), drawn by
 the commands of `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
@@ -29,64 +29,60 @@ into each band, and the product lanes register their own operand selection
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r8 (runs/r8-signoff.rst): one
-`make signoff FLOW_CORES=12` from a clean checkout of commit d058a37 with an
-empty build folder. Figures marked "bench" come from the sign-off command's
-bench check in that run. The block is not signed off.
+Layout and sign-off figures come from run r11 (runs/r11-signoff.rst): one
+`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout of
+commit 0656199 with an empty build folder. Figures marked "bench" come from
+the sign-off command's bench check in that run. The block is not signed off.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.587 slow (114 endpoints, -20.60 ns), +1.130 typ, +2.016 fast; shift: +25.19 slow, +26.78 typ, +27.67 fast | r8 sign-off | open (signoff/pending) |
-| hold, every mode and corner | 0 ns | func: +0.205 slow, +0.106 typ, +0.036 fast; shift: +0.216, +0.112, +0.036 | r8 sign-off | met |
-| slew, capacitance, fanout | Liberty limits | no slew miss; 5 capacitance misses at slow (worst 320 fF against 300 fF), none at typ or fast | r8 sign-off | open (signoff/pending) |
-| clock slew, port skew | 150 ps, 0.5 ns | 101 ps at typ; port skew 0.170 ns | r8 sign-off | met |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r8 sign-off | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r8 sign-off | met |
-| routing, antennas | clean | no open or short, antenna check passes | r8 sign-off | met |
-| static IR drop per rail | 3 % | 1.8 mV (0.15 %) at 75.24 mW | r8 sign-off | met |
-| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r8 | met |
-| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r8 | met |
-| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r8 | met |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.101 slow (9 endpoints, -0.285 ns), +1.514 typ, +2.282 fast; shift: +25.60 slow, +27.16 typ, +27.93 fast | r11 sign-off | open (signoff/pending) |
+| hold, every mode and corner | 0 ns | func: +0.200 slow, +0.113 typ, +0.053 fast; shift: +0.228, +0.117, +0.053 | r11 sign-off | met |
+| slew, capacitance, fanout | Liberty limits | no slew, capacitance or fanout miss at any corner | r11 sign-off | met |
+| clock slew, port skew | 150 ps, 0.5 ns | 101 ps at typ; port skew 0.165 ns | r11 sign-off | met |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r11 sign-off | met |
+| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r11 sign-off | met |
+| routing, antennas | clean | no open or short, antenna check passes | r11 sign-off | met |
+| static IR drop per rail | 3 % | 1.8 mV (0.15 %) at 75.28 mW | r11 sign-off | met |
+| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r11 | met |
+| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r11 | met |
+| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r11 | met |
 | no event lost or reordered under stall | none | none in 12 runs (runs/bench-rates.rst) | bench | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r8 sign-off | met |
-| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r8 sign-off, goals | met |
-| placed cells | about 31,000 | 63,282 synthesized, 79,160 placed | r8 | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.082 mm2 in the final layout | r8 | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r8 | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.05 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r8 | met |
-| full scan with clock gating | full | 5,822 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r8 | met |
-| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r8 | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 546 registers reached in one period, no exception, worst +0.012 ns | make stall-check, r8 | met |
-| region density (design review R9) | 60 % | north and south band 58.5 % | make density-check, r8 | met |
-| mutants caught | as locked | mutants check passes (100 %) | r8 sign-off and CI | met |
-| line and branch coverage over all runs | 90 % | 99.3 % lines and branches, no exclusions | r8 sign-off and CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; views rebuilt from r8's database by the view scripts of commit 9a3b39e pass `make view-check` (94 of 94) | r8 | built, not from a signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; slack and electrical open; clocks failed only on its stale pending row (removed); record holds r7's figures | r8 sign-off | open |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r11 sign-off | met |
+| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r11 sign-off, goals | met |
+| placed cells | about 31,000 | 63,282 synthesized, 79,240 placed | r11 | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.083 mm2 in the final layout | r11 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r11 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.05 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r11 | met |
+| full scan with clock gating | full | 5,822 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r11 | met |
+| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r11 | met |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 546 registers reached in one period, no exception, worst +0.657 ns | make stall-check, r11 | met |
+| region density (design review R9) | 60 % | north band 58.6 %, south band 58.5 % | make density-check, r11 | met |
+| mutants caught | as locked | mutants check passes (100 %) | r11 sign-off and CI | met |
+| line and branch coverage over all runs | 90 % | 99.3 % lines and branches, no exclusions | r11 sign-off and CI | met |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r11 | built, not from a signed-off layout |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack alone: 28 checks passed; record not applicable, since the run wrote runs/signoff.csv | r11 sign-off | open |
 
 ## Status
 
 Run r11 (runs/r11-signoff.rst), one `make signoff` from a clean checkout of
-commit 0656199, supersedes the r8 figures of the table above where they
-differ: setup at the slow corner misses by 0.101 ns on 9 endpoints (bank 1's
-scrub path), hold meets, and there is no slew or capacitance miss. Its
-verdict is SIGNOFF FAIL on slack alone. The block is not signed off, and no
-release is declared. The table above and doc/integration.rst still quote
-run r8.
+commit 0656199, gave SIGNOFF FAIL on slack alone. Setup at the slow corner
+misses by 0.101 ns on 9 endpoints, all on one path: bank 1's scrub word from
+its capture register beside the macro to the scrubber in the west strip and
+back to the bank's address register. Hold meets at every corner, and there
+is no slew, capacitance or fanout miss. The block is not signed off, and no
+release is declared. The miss is listed in signoff/pending with its
+figure.
 
-Run r8 is the first run since r6 that is one uninterrupted `make signoff`
-from a clean checkout. It closed the clock slew and port skew items, the
-stall check, every slew miss and 31 of 36 capacitance misses of run r7,
-and kept hold met at every corner. Setup at the slow corner still misses by
-0.587 ns on 114 endpoints (r7: 0.810 ns on 86), and 5 capacitance limits
-are missed by up to 20 fF. Every miss is listed in signoff/pending with its
-figure. runs/signoff.csv still holds run r7's figures.
-
-The clock regions are now balanced to within 0.07 ns, so the remaining
-setup misses are long data paths: a bank's scrub word through the scrubber
-in the west strip back to the bank's address register, the BIST input ports
-to their band registers, the window control to the bank registers, the
-south banks to the align unit, and the lanes' operand selection
-(runs/r8-signoff.rst). No release has been made.
+Setup at the slow corner came down over the runs from -0.945 ns (r6)
+and -0.810 ns (r7) to -0.587 ns (r8) and -0.101 ns (r11). Run r8 closed the
+clock slew, port skew, slew and most capacitance items of run r7 by
+balancing the clock regions and placing the registers that talk to macro
+pins beside them; run r11 closed the rest by an ECO that reads the
+sign-off's own parasitics (runs/trial-d-eco.rst). The ECO alone does not
+close the scrub path, since its two crossings of the north band are in the
+placement. Each bank's scrubber registers are therefore now placed beside
+that bank (doc/specification.rst, section Floorplan).
 
 The clock tree is built in three regions below a trunk in the east strip
 (doc/specification.rst, section Clock tree). A single tree over the core
