@@ -1,26 +1,23 @@
 Bench rates, stalls and record order
 ====================================
 
-The RTL runs are ``make bench`` on commit 5b9bb6c with the testbench change
-that lands with this record. The RTL, the model and the cases are those of
-commit a7625de. signoff/ofe.limits.toml was the current locked file, with
-the goals of nine lanes and the die area. The gate-level runs are the
-sign-off command's gatesim check on the final database of run r7 (layout
-from commit d779272, ECO 5e3415a), with the same changed testbench::
+The RTL runs are the sign-off command's bench check and the gate-level runs
+its gatesim check on the final netlist, both within run r11
+(runs/r11-signoff.rst), one ``make signoff`` from a clean checkout of commit
+0656199. The RTL is that of commit a7625de and the testbench, the model and
+the cases those of commit 9f34a14; no later commit changed them. ``python3 scripts/bench_record.py <build>/signoff/ofe``
+on that run's sign-off folder collects both into the tables below. Every run
+passed on the RTL and on the final netlist from all four starts. The
+sign-off printed, among its other checks::
 
-    signoff run signoff/ofe.toml -D work=<run r7 build>/flow --only gatesim -j 4 --out build/signoff/gatesim
+    PASS  bench        16 of 16 items passed, 17 s
+    PASS  gatesim      24 of 24 items passed, 264 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_cycles_per_event=5 bench_latency_cycles=30 bench_clustered_cycles_per_event=5 ...
 
-``scripts/bench_record.py build/signoff/bench --netlist build/signoff/gatesim``
-collects both into the tables below. Every run passed on the RTL and on the
-synthesized and final netlists from all four starts. The make target
-printed, besides its notes::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  bench        16 of 16 items passed, 56 s
-    PASS  coverage     3 of 3 items passed, 58 s
-    PASS  mutants      2 of 2 items passed, 232 s
-    figures: bench_cycles_per_event=5 bench_latency_cycles=30 bench_clustered_cycles_per_event=5
+The earlier version of this record (commit 9f34a14) took the gate-level runs
+from run r7's final database. Every count below is the same on run r11's
+netlist.
 
 Testbench change
 ----------------
@@ -57,7 +54,7 @@ Rates
      - Run
      - Limit
      - RTL
-     - Final netlist, r7
+     - Final netlist, r11
    * - cycles_per_event
      - workload
      - 5
@@ -165,13 +162,9 @@ two rules apart.
 Not run or not seen
 -------------------
 
-* The goals check was not run. ``make bench`` leaves it to the full
-  sign-off, since the die area goal needs a layout. The figures above lie
-  within the limits of nine lanes in the Specification, section Event
-  optical flow engine.
-* The old run r7 logs lack the two new lines, so the r7 sign-off itself
-  gives no stall or record counts. The gate-level counts above come from the
-  new run on r7's final database, not from the r7 sign-off.
+* The figures lie within the limits of nine lanes in the Specification,
+  section Event optical flow engine, and the goals check of run r11 passed
+  on them.
 * The bench presents no event while bist_en rises or while BIST owns the
   macros, nor before the response of a CLEAR write. The BIST handover and
   the start of a clear therefore refuse no edge, and only the wait that
