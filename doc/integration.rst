@@ -588,6 +588,13 @@ What was not checked
   other derates, the models' constraints do not follow them.
 * There is no typical-corner model, no power data in the models, and no
   model of shift mode.
+* Antennas inside the SRAM macros are open. The sign-off's antenna check
+  passes, but a stricter copy of the kit's antenna deck, which does not count
+  a driver that only a higher metal joins, read run r11's GDS and flagged 34
+  gates, all inside the macros at their input pins, with cumulative ratios up
+  to 257 against 200 (10 above 220). The macros' abstracts carry no antenna
+  gate area, so the flow's antenna repair does not see these nets. A diode
+  beside each macro input pin would cover them; none is placed yet.
 * Pin access was tried in OpenROAD only, on the block alone in a test
   floorplan. The GDS is checked by the sign-off's DRC and LVS, not by the view
   check.

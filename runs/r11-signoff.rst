@@ -54,3 +54,25 @@ release is declared.
 The ECO alone stalls near -0.1 ns on this path (a fourth round in trial D
 read -0.16 ns). The next step is structural: a scrubber copy beside each
 band's banks, or a registered scrub decision, which is an RTL change.
+
+Probe after the run: a stricter antenna deck
+--------------------------------------------
+
+The kit's antenna deck counts a gate as protected when its net reaches a
+driver's diffusion at any metal, even one above the layer being judged. A
+copy of the deck without that credit (the kit's antenna.drc with the
+diode and driver terms set to zero, written to /tmp and not committed) was
+run by KLayout on run r11's 6_final.gds after the run (about 45 min, one
+thread). It reported 34 gates, all inside the SRAM macros at their input
+pins, with cumulative antenna ratios from 201 to 257 against the limit of
+200; 10 of them lie above 220::
+
+    bank 0: 6 gates, up to 222     bank 4: 4 gates, up to 206
+    bank 1: 2 gates, up to 202     bank 6: 10 gates, up to 257
+    bank 2: 4 gates, up to 248     bank 7: 4 gates, up to 206
+    bank 3: 4 gates, up to 207     logic outside the macros: none
+
+The macros' LEF carries no antenna gate area, so the flow's antenna repair
+and the sign-off's antenna check do not see these nets. The item is open.
+A diode beside each macro input pin, placed before global routing, would
+cover it; it is not in the flow yet.
