@@ -84,6 +84,22 @@ close the scrub path, since its two crossings of the north band are in the
 placement. Each bank's scrubber registers are therefore now placed beside
 that bank (doc/specification.rst, section Floorplan).
 
+## Release 1.0
+
+Release 1.0 is the layout of run r11, built from commit 0656199
+(runs/release-1.0.rst). `signoff run signoff/ofe.toml --release` on that
+build gave SIGNOFF FAIL: 29 checks passed and slack failed, with setup at
+the slow corner 0.101 ns short on 9 endpoints. **The block is not signed
+off.** The hand-off views are GDS, an abstract LEF, Liberty at the slow and
+fast corners, the netlist, SPEF at the typical, slow and fast corners and
+the SDC of modes func and shift. `make signoff` writes them with `make
+views` into build/flow/views, and `make view-check` reads them back; none is
+committed, so build them from a checkout of 0656199. Still open: the setup
+miss (signoff/pending), and antennas inside the SRAM macros that a stricter
+deck than the kit's flags at their input pins (runs/r11-signoff.rst).
+
+## Design notes
+
 The clock tree is built in three regions below a trunk in the east strip
 (doc/specification.rst, section Clock tree). A single tree over the core
 could not be routed as estimated: its branches had to go round the macro
