@@ -910,19 +910,6 @@ the placer had pulled the capture flops of the east column towards the
 window align unit, so that 28 A_DOUT nets carried up to 79 fF against the
 macro's limit of 64 fF, and the BIST registers of each band spread over both
 bands and the west strip.
-
-The tag scrubber's registers of each bank (its state, word pointer and lane
-exclusion) go by the same rule to the centre of that bank's address pins. A
-register belongs to the one bank whose registers or macro its output reaches
-through logic alone; the pass-end flags, which reach every bank, and the slice
-age counters are placed freely. In run r11 the placer had kept the whole
-scrubber in the west strip, so that bank 1's scrub word ran from its capture
-register beside the macro to the scrub decision in the west strip and back to
-the bank's address register. That path was the only setup miss left after
-three ECO rounds (-0.101 ns at the slow corner). With the registers beside
-their bank, the decision and the address multiplexer sit there too, and only
-the free cycle, the event's centre word and the end of the pass cross the
-die, each once.
 The per-region density is measured after placement. The placer's target
 density is 0.53, because global-route repair and the ECO add three to five
 points to the bands (run r6 ended at 60.2 % in the north band with 0.55).

@@ -34,31 +34,6 @@ proc anchor_pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Anchor at the centre of a list of pins (the procedures of a hook script see only their arguments), moved out of any keep-out to the nearer of its north and south edges
-proc anchor_outside_keepouts {pins inst keepouts row_height} {
-    set x 0
-    set y 0
-    foreach pin $pins {
-        incr x [lindex $pin 0]
-        incr y [lindex $pin 1]
-    }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    set direction 0
-    foreach box $keepouts {
-        lassign $box x_min y_min x_max y_max
-        if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
-        if {$y - $y_min < $y_max - $y} {
-            set y [expr {$y_min - $row_height}]
-            set direction -1
-        } else {
-            set y $y_max
-            set direction 1
-        }
-    }
-    return [list $x $y $direction $inst]
-}
-
 # Find each register's macro pins
 set anchors {}
 foreach inst [$block getInsts] {
@@ -110,70 +85,29 @@ foreach inst [$block getInsts] {
     }
     if {![llength $pins]} continue
 
-    lappend anchors [anchor_outside_keepouts $pins $inst $keepouts $row_height]
-}
-
-# Scrubber registers beside their bank
-# In run r11 the placer kept the whole tag scrubber in the west strip, so that bank 1's scrub word ran from its
-# capture register beside the macro to the scrubber's decision and back to the bank's address register, across the
-# north band twice (setup -0.101 ns at the slow corner after three ECO rounds). Each bank's scrub state, word pointer
-# and lane exclusion registers go to the centre of that bank's address pins. The decision and the address
-# multiplexer then sit beside the bank, and only the free cycle, the event's centre word and the end of the pass
-# cross the die. A register belongs to the one bank whose registers or macro its output reaches through logic
-# alone, scan inputs aside; the pass-end flags, which reach every bank, and the slice age counters stay free.
-proc anchor_banks_reached {inst depth} {
-    set banks {}
-    set seen [dict create]
-    set front [list [[$inst findITerm Q] getNet]]
-    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
-        set next {}
-        foreach net $front {
-            if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
-            dict set seen [$net getId] 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
-                set load [$iterm getInst]
-                if {[regexp {g_bank\[(\d+)\]} [string map {\\ ""} [$load getName]] -> bank]} {
-                    dict set banks $bank 1
-                }
-                if {[[$load getMaster] isBlock] || [$load findITerm CLK] ne "NULL"} continue
-                foreach output [$load getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set front $next
+    # Move the centre out of any keep-out, to the nearer of its north and south edges
+    set x 0
+    set y 0
+    foreach pin $pins {
+        incr x [lindex $pin 0]
+        incr y [lindex $pin 1]
     }
-    return [dict keys $banks]
-}
-
-set bank_address_pins [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {![regexp {g_bank\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bank]} continue
-    foreach iterm [$inst getITerms] {
-        if {[string match A_ADDR* [[$iterm getMTerm] getName]]} {
-            dict lappend bank_address_pins $bank [anchor_pin_centre $iterm]
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set direction 0
+    foreach box $keepouts {
+        lassign $box x_min y_min x_max y_max
+        if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
+        if {$y - $y_min < $y_max - $y} {
+            set y [expr {$y_min - $row_height}]
+            set direction -1
+        } else {
+            set y $y_max
+            set direction 1
         }
     }
+    lappend anchors [list $x $y $direction $inst]
 }
-set scrub_anchors 0
-foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {![string match u_window/u_scrubber/* $name] || [$inst findITerm CLK] eq "NULL"} continue
-    if {[$inst findITerm Q] eq "NULL"} continue
-    set banks [anchor_banks_reached $inst 12]
-    if {[llength $banks] != 1 || ![dict exists $bank_address_pins [lindex $banks 0]]} continue
-    lappend anchors [anchor_outside_keepouts [dict get $bank_address_pins [lindex $banks 0]] $inst \
-        $keepouts $row_height]
-    incr scrub_anchors
-}
-if {!$scrub_anchors} {
-    error "place_anchors: no scrubber register reaches a single bank"
-}
-puts "place_anchors: $scrub_anchors scrubber registers go beside their bank's address pins"
 
 # Put the registers in rows in order of x, each in the nearest row with room at its x
 set row_ends {}
