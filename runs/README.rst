@@ -384,12 +384,26 @@ and the standard-cell area.
      - 0 (DRC and LVS pass)
      - 3.50
      - r11-signoff.rst
+   * - r12, make signoff from a clean checkout, scrubber registers beside their banks, stopped in the ECO
+     - 01d5356
+     - first ECO round
+     - -2.740 (func, slow, extracted, OpenSTA); -0.947 at global route
+     - -36.7
+     - +0.048 (fast, ECO)
+     - 0
+     - 0 (router)
+     - 3.50
+     - r12-scrubber.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once
 the check passes. Run r10 (pending list empty, sign-off with ``--record``)
 was stopped in detailed routing once trial D had shown that its second ECO
-round would stop on a buffer name made by the first.
+round would stop on a buffer name made by the first. Run r12 was stopped
+after its first ECO round, since placing the scrubber's registers beside
+their banks had made setup worse at placement, global route and routing (r12-scrubber.rst); a first
+start of it was stopped in placement, because its pending list still held a
+row.
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).

@@ -81,8 +81,13 @@ balancing the clock regions and placing the registers that talk to macro
 pins beside them; run r11 closed the rest by an ECO that reads the
 sign-off's own parasitics (runs/trial-d-eco.rst). The ECO alone does not
 close the scrub path, since its two crossings of the north band are in the
-placement. Each bank's scrubber registers are therefore now placed beside
-that bank (doc/specification.rst, section Floorplan).
+placement. Run r12 placed each bank's scrubber registers beside that bank
+to remove them; setup then came out worse at placement, global route and
+routing, since the scrubber's shared control had to reach all eight banks,
+and the run was stopped after one ECO round at -2.740 ns
+(runs/r12-scrubber.rst). The change was taken back. The next step is in the
+RTL: a copy of the scrubber's control per band, or a scrub decision
+registered a cycle earlier.
 
 ## Release 1.0
 
