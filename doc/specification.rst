@@ -594,9 +594,20 @@ of its own, which leaves the event's capture flops untouched. The four tags
 and the 48 count bits are stored as read, and a flag per lane that marks a
 nonzero count is formed after the register, because the macro's read leaves
 too little of the cycle to reduce the counts before it. A lane is stale when it holds a count and its tag is neither T nor
-T-1, where T is the tag of the most recently issued event. In the next free
-cycle of the bank after the capture, the scrubber writes zero under a mask of
-the stale lanes and moves its pointer on. A word with no stale lane is not
+T-1, where T is the tag of the most recently issued event. The bank registers
+its stale lanes in the cycle after the capture, so that the scrub decision
+starts from a register beside the bank: in run r11 the reduction, the wire to
+the scrubber in the west strip and the wire back to the bank's address
+register made the only setup miss left (-0.101 ns at the slow corner). Tags
+only advance, so a lane that is stale at the decision is still stale at the
+write, and one that turns stale in between is left to the next pass. In the
+next free cycle of the bank after the decision, the scrubber writes zero under
+a mask of the stale lanes and moves its pointer on. The decision costs one
+cycle per word, and the pass takes longer: in the bench's aging and random
+runs, whose slices are short, the tag window holds events for 84,459 and
+13,507 cycles against 63,016 and 8,930 with the decision in the write cycle
+(make bench on the RTL); the workload and clustered runs do not stall either
+way. A word with no stale lane is not
 written, and its free cycle goes to the read of the next word. This cut the
 scrub writes about 190-fold and shortens the pass. A pass ends when all eight
 banks have done words 0 to 449, and the next pass starts at once.

@@ -46,6 +46,8 @@ module ofe_bank (
   logic        capture_slot;
   logic        capture_valid;
   logic        scrub_capture_enable;
+  logic        scrub_decide_enable;
+  logic [3:0]  stale_now;
   logic [15:0] scrub_tags;
   logic [47:0] scrub_counts;
   logic [3:0]  scrub_live;
@@ -115,10 +117,12 @@ module ofe_bank (
       capture_slot <= 1'b0;
       capture_valid <= 1'b0;
       scrub_capture_enable <= 1'b0;
+      scrub_decide_enable <= 1'b0;
     end else begin
       capture_enable <= event_read;
       capture_slot <= event_slot;
       scrub_capture_enable <= scrub_read;
+      scrub_decide_enable <= scrub_capture_enable;
       if (capture_slot) begin
         capture_valid <= capture_enable;
       end
@@ -183,7 +187,21 @@ module ofe_bank (
     assign lane_prev[l] = same_slice ? entry[11:6] : (last_slice ? entry[5:0] : 6'd0);
     assign aged[12*l +: 12] = {lane_prev[l], lane_cur[l]};
     // A lane with both counts zero reads as zero under any tag and is left alone
-    assign stale[l] = scrub_live[l] & (scrub_tags[4*l +: 4] != tag) & (scrub_tags[4*l +: 4] != tag_previous);
+    assign stale_now[l] = scrub_live[l] & (scrub_tags[4*l +: 4] != tag) & (scrub_tags[4*l +: 4] != tag_previous);
+  end
+
+  // Hold the stale lanes from the cycle after the capture
+  // In run r11 the only setup miss ran from the scrub counts through this reduction to the scrubber in the west
+  // strip and back to the address register (-0.101 ns at the slow corner). The register starts the scrub decision
+  // beside the bank, for one more cycle per scrubbed word. Tags only advance, so a lane that is stale at the
+  // decision is still stale at the write; one that turns stale in between is left to the next pass, since a pass
+  // need only clear what was stale when it started.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= '0;
+    end else if (scrub_decide_enable) begin
+      stale <= stale_now;
+    end
   end
 
   // Update the centre entry with saturation

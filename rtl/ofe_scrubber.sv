@@ -22,10 +22,13 @@ module ofe_scrubber (
 
   localparam logic [8:0] LAST_WORD = 9'd449;
 
-  typedef enum logic [1:0] {
+  // The bank registers its stale lanes one cycle after the capture (DECIDE), so that the scrub decision starts
+  // from a register beside the bank rather than from the count reduction behind the capture register.
+  typedef enum logic [2:0] {
     IDLE,
     READ,
     CAPTURE,
+    DECIDE,
     WRITE
   } state_t;
 
@@ -82,6 +85,8 @@ module ofe_scrubber (
         end else if (state[b] == READ) begin
           state[b] <= CAPTURE;
         end else if (state[b] == CAPTURE) begin
+          state[b] <= DECIDE;
+        end else if (state[b] == DECIDE) begin
           state[b] <= WRITE;
         end else if (finish) begin
           state[b] <= IDLE;

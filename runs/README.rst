@@ -394,6 +394,16 @@ and the standard-cell area.
      - 0 (router)
      - 3.50
      - r12-scrubber.rst
+   * - trial t13, scrub decision registered in the bank
+     - 801da4a with the RTL change of the next commit
+     - global route
+     - -0.106
+     - -0.11
+     - -0.031
+     - 0
+     - not routed
+     - 3.50
+     - t13-scrub-decision.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

@@ -25,7 +25,10 @@ RTL's synthesized area (`OFE_CELL_AREA`): core 2,289.12 x 1,527.12 um, die
 2,309.28 x 1,549.80 um. One later RTL change, commit a7625de, has its reason
 in run r6's sign-off report: the BIST registers and read selection are copied
 into each band, and the product lanes register their own operand selection
-(doc/specification.rst, section Floorplan). No port cycle changed.
+(doc/specification.rst, section Floorplan). A second, in the commit after
+801da4a, has its reason in run r11's report: each bank registers its stale
+scrub lanes a cycle before the scrub write (doc/specification.rst, section
+Tag scrubber). No port cycle changed in either.
 
 ## Targets and measured results
 
@@ -85,9 +88,12 @@ placement. Run r12 placed each bank's scrubber registers beside that bank
 to remove them; setup then came out worse at placement, global route and
 routing, since the scrubber's shared control had to reach all eight banks,
 and the run was stopped after one ECO round at -2.740 ns
-(runs/r12-scrubber.rst). The change was taken back. The next step is in the
-RTL: a copy of the scrubber's control per band, or a scrub decision
-registered a cycle earlier.
+(runs/r12-scrubber.rst). The change was taken back. The bank now registers
+its stale lanes a cycle before the scrub write, so that the decision starts
+beside the bank (doc/specification.rst, section Tag scrubber). Trial t13
+took that RTL to global route, at -0.106 ns against run r11's -0.374 ns
+there (runs/t13-scrub-decision.rst). No clean run of it has been made, and
+the figures above do not include it.
 
 ## Release 1.0
 
