@@ -404,6 +404,26 @@ and the standard-cell area.
      - not routed
      - 3.50
      - t13-scrub-decision.rst
+   * - r13, make signoff from a clean checkout, scrub decision registered in the bank
+     - 2f10a51
+     - sign-off
+     - -0.271 (func, slow, extracted); -0.106 at global route
+     - -0.493
+     - +0.047 (fast)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 3.50
+     - r13-signoff.rst
+   * - r13 with a fourth and fifth ECO round, by hand on a copy of its database
+     - 2f10a51
+     - fifth ECO round, no sign-off
+     - -0.128 (func, slow, extracted, OpenSTA)
+     - -0.128
+     - +0.051 (fast, ECO)
+     - 0
+     - 0 (router)
+     - 3.50
+     - r13-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

@@ -73,9 +73,9 @@ commit 0656199, gave SIGNOFF FAIL on slack alone. Setup at the slow corner
 misses by 0.101 ns on 9 endpoints, all on one path: bank 1's scrub word from
 its capture register beside the macro to the scrubber in the west strip and
 back to the bank's address register. Hold meets at every corner, and there
-is no slew, capacitance or fanout miss. The block is not signed off, and no
-release is declared. The miss is listed in signoff/pending with its
-figure.
+is no slew, capacitance or fanout miss. The block is not signed off.
+Release 1.0 (below) is this run's layout. The open items are listed in
+signoff/pending with their figures.
 
 Setup at the slow corner came down over the runs from -0.945 ns (r6)
 and -0.810 ns (r7) to -0.587 ns (r8) and -0.101 ns (r11). Run r8 closed the
@@ -90,10 +90,17 @@ routing, since the scrubber's shared control had to reach all eight banks,
 and the run was stopped after one ECO round at -2.740 ns
 (runs/r12-scrubber.rst). The change was taken back. The bank now registers
 its stale lanes a cycle before the scrub write, so that the decision starts
-beside the bank (doc/specification.rst, section Tag scrubber). Trial t13
-took that RTL to global route, at -0.106 ns against run r11's -0.374 ns
-there (runs/t13-scrub-decision.rst). No clean run of it has been made, and
-the figures above do not include it.
+beside the bank (doc/specification.rst, section Tag scrubber).
+
+Run r13 (runs/r13-signoff.rst), one `make signoff` from a clean checkout of
+commit 2f10a51, which holds that change, removed bank 1's scrub path but gave
+SIGNOFF FAIL on slack and electrical. Setup at the slow corner misses by
+0.271 ns on 4 endpoints, all at bank 3's macro enable register, whose input
+gate was placed in the band on the other side of the macro, and one net that
+the last ECO round buffered misses the slew limit. Two more ECO rounds on a
+copy of its database removed the slew miss and left -0.128 ns on that one
+path. The targets table above gives run r11's figures, since no later run is
+better; the current RTL has been taken through the flow only in run r13.
 
 ## Release 1.0
 
