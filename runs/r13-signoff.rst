@@ -32,10 +32,10 @@ Sign-off gave::
 The change did what it was made for: bank 1's scrub path, run r11's only
 miss, no longer appears among the failing endpoints. The new worst path
 runs from the window's slot counter through the scrubber's bank grant to
-bank 3's macro enable register, which sits beside its macro. The gate that
-forms the enable (``c359_``, a ``sg13g2_nand3_1``) was left at the far end
-of a 107 fF net and switches in 1.49 ns, and five ``sg13g2_buf_8`` wire
-buffers then carry it 1.1 ns to the register::
+bank 3's macro enable register. The gate that forms the enable
+(``c359_``, a ``sg13g2_nand3_1``) drives a 107 fF net and switches in
+1.49 ns, and five ``sg13g2_buf_8`` wire buffers then carry it 1.1 ns to the
+register::
 
     place22929/X (sg13g2_buf_4)            243 fF   0.394   0.445    8.332
     u_window/g_bank[3].u_bank/c359_/Y      107 fF   1.455   1.486    9.818
@@ -117,16 +117,18 @@ takes after estimating the changed nets again, that path met. Why its
 timing and the extraction read at the start of the same session differ on
 this path was not found.
 
-The placement shows the cause. Bank 3's macro sits at y = 785 um with
-its ``mem_enable`` register below it (x = 1,004, y = 529 um), beside its
-pins, as the placement scripts anchor it. The gate that forms the
-register's input, ``c359_``, was placed above the macro (x = 976,
-y = 1,013 um), in the other band, and the routed net goes round the east
-end of the macro column: the five wire buffers stand at x = 1,319 to
-1,905 um. The gate's other inputs come from the west strip
-(``c355_`` at x = 146 um), so nothing held it in its register's band.
+The placement shows the cause. Bank 3's macro (x = 985 to 1,769 um,
+y = 785 to 976 um, MX) has its pins on its north edge, facing the north
+band, where ``c359_`` sits (x = 976, y = 1,013 um). Its ``mem_enable``
+register was placed at x = 1,004, y = 529 um, in the south band, on the
+other side of the macro column, and the routed net from the gate goes
+round the east end of the column: the five wire buffers stand at x = 1,319
+to 1,905 um, and the register's output comes back to ``A_MEN`` through
+more of them. The placement scripts fix a register beside its macro only
+when its output drives macro pins alone; this one reaches ``A_MEN``
+through the gate that blocks the enable in test mode, so it was placed
+freely.
 
-More rounds do not close this path. The next change is to place the gate
-that drives each anchored register's data pin in that register's band,
-in the placement scripts, or to register the scrub grant a cycle earlier
-in the bank. Neither has been tried.
+More rounds do not close this path. The next change is to fix such a
+register beside its macro pins when its output reaches them through one
+gate.

@@ -95,8 +95,8 @@ beside the bank (doc/specification.rst, section Tag scrubber).
 Run r13 (runs/r13-signoff.rst), one `make signoff` from a clean checkout of
 commit 2f10a51, which holds that change, removed bank 1's scrub path but gave
 SIGNOFF FAIL on slack and electrical. Setup at the slow corner misses by
-0.271 ns on 4 endpoints, all at bank 3's macro enable register, whose input
-gate was placed in the band on the other side of the macro, and one net that
+0.271 ns on 4 endpoints, all at bank 3's macro enable register, which was
+placed in the band on the other side of the macro column, and one net that
 the last ECO round buffered misses the slew limit. Two more ECO rounds on a
 copy of its database removed the slew miss and left -0.128 ns on that one
 path. The targets table above gives run r11's figures, since no later run is
