@@ -424,6 +424,16 @@ and the standard-cell area.
      - 0 (router)
      - 3.50
      - r13-signoff.rst
+   * - trial t14, macro control registers fixed beside their macros
+     - 81d431f with a change to flow/place_anchors.tcl, not committed
+     - global route
+     - -0.346
+     - -0.59
+     - -0.051
+     - 0
+     - not routed
+     - 3.50
+     - t14-enable-anchors.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

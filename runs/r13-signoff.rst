@@ -130,5 +130,6 @@ through the gate that blocks the enable in test mode, so it was placed
 freely.
 
 More rounds do not close this path. The next change is to fix such a
-register beside its macro pins when its output reaches them through one
-gate.
+register beside its macro pins when its output reaches them through the
+test-mode gates. Trial t14 tried that to global route
+(runs/t14-enable-anchors.rst).

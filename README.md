@@ -99,7 +99,9 @@ SIGNOFF FAIL on slack and electrical. Setup at the slow corner misses by
 placed in the band on the other side of the macro column, and one net that
 the last ECO round buffered misses the slew limit. Two more ECO rounds on a
 copy of its database removed the slew miss and left -0.128 ns on that one
-path. The targets table above gives run r11's figures, since no later run is
+path. Trial t14 fixed each bank's enable registers beside its macro pins;
+global route then read -0.346 ns in the lane products, and the change was not
+committed (runs/t14-enable-anchors.rst). The targets table above gives run r11's figures, since no later run is
 better; the current RTL has been taken through the flow only in run r13.
 
 ## Release 1.0
