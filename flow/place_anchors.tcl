@@ -4,8 +4,8 @@
 # In run r7 the placer pulled the capture flops of the east column towards the window align unit, so 28 macro
 # A_DOUT nets carried up to 79 fF against the macro's 64 fF limit, and the BIST registers of each band spread over
 # both bands and the west strip. A flop whose D comes from a macro output, directly or through its load
-# multiplexer, goes to that pin. A BIST or bank register whose Q drives only macro inputs goes to the centre of
-# those inputs. Either is moved out of the macro and its halo into the nearest free row of the band. The registers
+# multiplexer, goes to that pin. A BIST or bank register whose Q drives only macro inputs, directly or through
+# up to two gates, goes to the centre of those inputs. Either is moved out of the macro and its halo into the nearest free row of the band. The registers
 # are fixed (FIRM) while the rest is placed, and set free again after global placement so that legalization and
 # repair can move them.
 
@@ -32,6 +32,41 @@ foreach inst [$block getInsts] {
 proc anchor_pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Macro input pins that a net reaches through at most the given number of gates: a list of a flag, set when
+# every load is a macro input or a gate whose own loads qualify, and the pin centres
+proc anchor_macro_sinks {net driver gates} {
+    if {[llength [$net getBTerms]]} {
+        return {0 {}}
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $driver || [$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+        if {[[$load getMaster] isBlock]} {
+            lappend pins [anchor_pin_centre $iterm]
+            continue
+        }
+        if {$gates == 0 || [$load findITerm CLK] ne "NULL"} {
+            return {0 {}}
+        }
+        set outputs {}
+        foreach term [$load getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                lappend outputs [$term getNet]
+            }
+        }
+        if {[llength $outputs] != 1} {
+            return {0 {}}
+        }
+        set sinks [anchor_macro_sinks [lindex $outputs 0] $load [expr {$gates - 1}]]
+        if {![lindex $sinks 0]} {
+            return {0 {}}
+        }
+        lappend pins {*}[lindex $sinks 1]
+    }
+    return [list [expr {[llength $pins] > 0}] $pins]
 }
 
 # Find each register's macro pins
@@ -67,20 +102,13 @@ foreach inst [$block getInsts] {
         }
     }
 
-    # Output to macro inputs only, scan path aside
+    # Output to macro inputs only, scan path aside, directly or through up to two gates such as the gates that
+    # block a bank's enable, write enable and read enable in test mode (run r13's worst path)
     set q_net [$q_term getNet]
-    if {![llength $pins] && $q_net ne "NULL" && ![llength [$q_net getBTerms]]} {
-        set only_macros 1
-        foreach iterm [$q_net getITerms] {
-            if {[$iterm getInst] eq $inst || [[$iterm getMTerm] getName] eq "SCD"} continue
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                set only_macros 0
-                break
-            }
-            lappend pins [anchor_pin_centre $iterm]
-        }
-        if {!$only_macros} {
-            set pins {}
+    if {![llength $pins] && $q_net ne "NULL"} {
+        set sinks [anchor_macro_sinks $q_net $inst 2]
+        if {[lindex $sinks 0]} {
+            set pins [lindex $sinks 1]
         }
     }
     if {![llength $pins]} continue
