@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set done $::env(RESULTS_DIR)/5_5_eco.done
-file delete $done
+set clean $::env(RESULTS_DIR)/5_5_eco.clean
+file delete $done $clean
 
 # Time the routed layout at both corners, each with its own extraction
 # Nets that the repair changes lose their extracted parasitics and are estimated from placement.
@@ -32,6 +33,7 @@ set loads [sta::max_capacitance_violation_count]
 puts "eco: routed, $slews slew and $loads capacitance violations"
 if {[eco_slack "routed"] >= 0.0 && $slews == 0 && $loads == 0} {
     puts "eco: no violation, the routed database stays as it is"
+    close [open $clean w]
     close [open $done w]
     return
 }

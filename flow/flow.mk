@@ -143,16 +143,18 @@ route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 
 # Timing ECO rounds on the routed database, fill, final report and GDS
 # Each round reads parasitics extracted in a session of its own, because extraction drops the router's patches from
-# the database that it runs on. A further round sees the nets that the one before rerouted.
+# the database that it runs on. A further round sees the nets that the one before rerouted. The rounds end at the
+# first that finds no violation, since that round leaves the database as it is.
 $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	$(call flow_forget,7)
 	cp $(FLOW_WORK)/ofe.routed.odb $(FLOW_RESULTS)/5_2_route.odb
 	for round in $$(seq $(OFE_ECO_ROUNDS)); do \
-	    rm -f $(FLOW_RESULTS)/5_4_extract*.spef $(FLOW_RESULTS)/5_5_eco.done; \
+	    rm -f $(FLOW_RESULTS)/5_4_extract*.spef $(FLOW_RESULTS)/5_5_eco.done $(FLOW_RESULTS)/5_5_eco.clean; \
 	    $(ORFS_RUN)=5_4_extract_$$round RUN_SCRIPT=$(abspath flow/extract.tcl) || exit 1; \
 	    test -s $(FLOW_RESULTS)/5_4_extract.spef || exit 1; \
 	    $(ORFS_RUN)=5_5_eco_$$round RUN_SCRIPT=$(abspath flow/eco.tcl) || exit 1; \
 	    test -f $(FLOW_RESULTS)/5_5_eco.done || exit 1; \
+	    if test -f $(FLOW_RESULTS)/5_5_eco.clean; then echo "eco: round $$round found no violation"; break; fi; \
 	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@

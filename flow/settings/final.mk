@@ -4,9 +4,11 @@ export OFE_ECO_HOLD_REPAIRS = 20
 export OFE_ECO_SLEW_MARGIN = 20
 export OFE_ECO_SETUP_MARGIN = 0.05
 # A further round extracts the nets that the one before rerouted and repairs what they still miss. A round that finds
-# no violation leaves the database as it is. On run r8's routed database the first round reached +0.053 ns by its own
-# timing, and the extraction after it read -0.728 ns on about 20 endpoints (TNS -2.7 ns, from -17.9 ns).
-export OFE_ECO_ROUNDS = 3
+# no violation leaves the database as it is, and no round follows it. On run r8's routed database the first round
+# reached +0.053 ns by its own timing, and the extraction after it read -0.728 ns on about 20 endpoints (TNS -2.7 ns,
+# from -17.9 ns). In run r13 the third and last round buffered a net whose routed load broke the slew limit at
+# sign-off; a fourth round on a copy of its database removed that miss and a fifth changed nothing.
+export OFE_ECO_ROUNDS = 5
 export OFE_ECO_GATE_REACH = 50
 # Register clock pins above this slew at the slow corner (ns) get a buffer of their own
 export OFE_ECO_CLOCK_SLEW = 0.15
