@@ -102,6 +102,32 @@ foreach pin [all_registers -clock_pins] {
     puts "eco: clock pin [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns slew"
     lappend sink_pins [sta::sta_to_db_pin $pin]
 }
+
+# Find the slow stages of failing paths
+# In run r14 bank 3's macro enable gate, an sg13g2_nand3_1 (the library has no stronger nand3), drove the 430 um net to
+# its register beside the macro's control pins with 1.8 ns of slew at the slow corner, and in run r13 no ECO round's
+# repair_timing changed the same gate. repair_design and repair_timing time the nets from placement estimates: in run
+# r14's second round repair_design found 47 slew violations where the extraction had none, and repair_timing started
+# from a worst slack of -1.917 ns on a scan enable pin and never reached the enable path, which the extraction read at
+# -1.320 ns. Every cell output with negative setup slack and a slew above OFE_ECO_PATH_SLEW at the slow corner is
+# noted here, before any edit, and driven from a stronger buffer below. The first round leaves this to repair_timing:
+# on run r14's routed database it found 95 such outputs, and detailed routing after the 56 buffers that it inserted
+# did not converge (79, 68 and 68 violations, about 23 minutes an iteration).
+set path_pins {}
+set path_candidates {}
+if {$::env(OFE_ECO_ROUND) >= $::env(OFE_ECO_PATH_FIRST_ROUND)} {
+    set path_candidates [get_pins -quiet -filter "direction == output" */*]
+}
+foreach pin $path_candidates {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= 0.0 || [get_property $pin slew_max] <= $::env(OFE_ECO_PATH_SLEW)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    dict set path_pins [get_full_name $pin] $iterm
+}
+puts "eco: [dict size $path_pins] outputs on failing paths above $::env(OFE_ECO_PATH_SLEW) ns of slew"
+
 set sink_buffers 0
 foreach iterm $sink_pins {
     eco_buffer $iterm eco_sink CLOCK
@@ -127,24 +153,39 @@ foreach line [split [read $stream] "\n"] {
     }
 }
 close $stream
-set swapped 0
-set inserted 0
-dict for {name net} $drivers {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
+# Give a driver more strength: a buffer becomes the next larger one, any other cell gets a buffer beside it
+# Returns what was done: swapped, inserted or nothing for the largest buffer and a macro.
+proc eco_strengthen {iterm prefix} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_buf_16" || [[$inst getMaster] isBlock]} continue
+    if {$master eq "sg13g2_buf_16" || [[$inst getMaster] isBlock]} {
+        return nothing
+    }
     if {[string match "sg13g2_buf_*" $master]} {
         set stronger [expr {$master eq "sg13g2_buf_8" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
         $inst swapMaster [[ord::get_db] findMaster $stronger]
-        incr swapped
-        continue
+        return swapped
     }
-    eco_buffer $iterm eco_drive SIGNAL
-    incr inserted
+    eco_buffer $iterm $prefix SIGNAL
+    return inserted
+}
+set done_count [dict create swapped 0 inserted 0 nothing 0]
+dict for {name net} $drivers {
+    dict incr done_count [eco_strengthen [sta::sta_to_db_pin [get_pins $name]] eco_drive]
 }
 global_connect
-puts "eco: [dict size $drivers] drivers, $swapped buffers made stronger, $inserted buffers inserted"
+puts "eco: [dict size $drivers] drivers, [dict get $done_count swapped] buffers made stronger,\
+    [dict get $done_count inserted] buffers inserted"
+
+# Drive the slow stages of failing paths the same way, leaving drivers that the slew repair above has handled
+set done_count [dict create swapped 0 inserted 0 nothing 0]
+dict for {name iterm} $path_pins {
+    if {[dict exists $drivers $name]} continue
+    dict incr done_count [eco_strengthen $iterm eco_path]
+}
+global_connect
+puts "eco: [dict size $path_pins] slow path stages, [dict get $done_count swapped] buffers made stronger,\
+    [dict get $done_count inserted] buffers inserted"
 
 # Buffer clock gates that drive distant registers
 # An sg13g2_slgcp_1 that drove one register 133 um away gave 364 ps of clock slew at the typical corner, where the

@@ -152,7 +152,7 @@ $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	    rm -f $(FLOW_RESULTS)/5_4_extract*.spef $(FLOW_RESULTS)/5_5_eco.done $(FLOW_RESULTS)/5_5_eco.clean; \
 	    $(ORFS_RUN)=5_4_extract_$$round RUN_SCRIPT=$(abspath flow/extract.tcl) || exit 1; \
 	    test -s $(FLOW_RESULTS)/5_4_extract.spef || exit 1; \
-	    $(ORFS_RUN)=5_5_eco_$$round RUN_SCRIPT=$(abspath flow/eco.tcl) || exit 1; \
+	    OFE_ECO_ROUND=$$round $(ORFS_RUN)=5_5_eco_$$round RUN_SCRIPT=$(abspath flow/eco.tcl) || exit 1; \
 	    test -f $(FLOW_RESULTS)/5_5_eco.done || exit 1; \
 	    if test -f $(FLOW_RESULTS)/5_5_eco.clean; then echo "eco: round $$round found no violation"; break; fi; \
 	done
