@@ -27,11 +27,38 @@ proc eco_slack {title} {
     return $worst
 }
 
+# Find the pins at or near their slew or capacitance limit
+# In run r14 the sign-off read 300.9 fF against 300 fF at place23295/X, while report_check_types -violators and
+# max_capacitance_violation_count listed no violation on the ECO's extraction, which read 300.9 fF there too: they
+# count a miss of under 1 fF as met. Every pin within OFE_ECO_LIMIT_MARGIN percent of its limit, among the worst
+# OFE_ECO_LIMIT_COUNT pins of each check, is taken as a violation.
+set violations $::env(RESULTS_DIR)/5_5_eco_violations.rpt
+report_check_types -max_slew -max_capacitance -max_count $::env(OFE_ECO_LIMIT_COUNT) -digits 4 > $violations
+set limit_pins {}
+set rows 0
+set stream [open $violations]
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\((VIOLATED|MET)\)$} [string trim $line] -> pin limit \
+        value]} continue
+    incr rows
+    if {$value >= $limit * (1.0 - $::env(OFE_ECO_LIMIT_MARGIN) / 100.0)} {
+        lappend limit_pins $pin
+    }
+}
+close $stream
+if {$rows == 0} {
+    utl::error FLW 2 "eco: no slew or capacitance row read from $violations"
+}
+if {[llength $limit_pins] >= $::env(OFE_ECO_LIMIT_COUNT)} {
+    puts "eco: warning: at least $::env(OFE_ECO_LIMIT_COUNT) pins near a limit, more may be left for the next round"
+}
+
 # Leave a clean layout as it is
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
-puts "eco: routed, $slews slew and $loads capacitance violations"
-if {[eco_slack "routed"] >= 0.0 && $slews == 0 && $loads == 0} {
+puts "eco: routed, $slews slew and $loads capacitance violations,\
+    [llength $limit_pins] pins within $::env(OFE_ECO_LIMIT_MARGIN) % of a slew or capacitance limit"
+if {[eco_slack "routed"] >= 0.0 && [llength $limit_pins] == 0} {
     puts "eco: no violation, the routed database stays as it is"
     close [open $clean w]
     close [open $done w]
@@ -135,24 +162,19 @@ foreach iterm $sink_pins {
 }
 puts "eco: $sink_buffers register clock pins buffered"
 
-# Drive every net that breaks a slew or capacitance limit from a stronger buffer
+# Drive every net at or near a slew or capacitance limit from a stronger buffer
 # These nets run between the bands and detour round the macro columns, so their routed load is up to three times
 # what the placement estimate of repair_design sees, and it leaves them alone. A buffer driver is replaced by the
 # next larger one, and any other driver gets a buffer beside it. Macro outputs are left to repair_design, since a
 # buffer cannot stand at a macro pin.
-set violations $::env(RESULTS_DIR)/5_5_eco_violations.rpt
-report_check_types -max_slew -max_capacitance -violators > $violations
-set stream [open $violations]
 set drivers {}
-foreach line [split [read $stream] "\n"] {
-    if {![string match "*VIOLATED*" $line]} continue
-    set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $line 0]]]
+foreach pin $limit_pins {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
     if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
         dict set drivers [get_full_name $driver] $net
     }
 }
-close $stream
 # Give a driver more strength: a buffer becomes the next larger one, any other cell gets a buffer beside it
 # Returns what was done: swapped, inserted or nothing for the largest buffer and a macro.
 proc eco_strengthen {iterm prefix} {

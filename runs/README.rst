@@ -434,6 +434,26 @@ and the standard-cell area.
      - not routed
      - 3.50
      - t14-enable-anchors.rst
+   * - r14, make signoff from a clean checkout, macro control registers beside their macros
+     - 2c2f7c1
+     - sign-off
+     - -0.250 (func, slow, extracted); -0.346 at global route
+     - -1.387
+     - +0.049 (fast)
+     - 0
+     - 1 (M2.b); LVS passes
+     - 3.50
+     - r14-signoff.rst
+   * - r14 with a fourth to sixth ECO round (driver rule of 10aae6f), by hand on a copy of its database
+     - 2c2f7c1, ECO of 10aae6f
+     - sign-off of the copy
+     - +0.038 (func, slow, extracted)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 1 (M2.b); LVS passes
+     - 3.50
+     - r14-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

@@ -16,6 +16,10 @@ export OFE_ECO_GATE_REACH = 50
 export OFE_ECO_PATH_SLEW = 0.75
 # The first round that drives them
 export OFE_ECO_PATH_FIRST_ROUND = 2
+# Pins within this percentage of their slew or capacitance limit count as violations, among the worst pins of each
+# check; in run r14 the sign-off flagged 300.9 fF against 300 fF, a miss that OpenSTA's own count treats as met
+export OFE_ECO_LIMIT_MARGIN = 2
+export OFE_ECO_LIMIT_COUNT = 500
 # Register clock pins above this slew at the slow corner (ns) get a buffer of their own
 export OFE_ECO_CLOCK_SLEW = 0.15
 

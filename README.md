@@ -99,10 +99,24 @@ SIGNOFF FAIL on slack and electrical. Setup at the slow corner misses by
 placed in the band on the other side of the macro column, and one net that
 the last ECO round buffered misses the slew limit. Two more ECO rounds on a
 copy of its database removed the slew miss and left -0.128 ns on that one
-path. Trial t14 fixed each bank's enable registers beside its macro pins;
-global route then read -0.346 ns in the lane products, and the change was not
-committed (runs/t14-enable-anchors.rst). The targets table above gives run r11's figures, since no later run is
-better; the current RTL has been taken through the flow only in run r13.
+path.
+
+Run r14 (runs/r14-signoff.rst), one `make signoff` from a clean checkout of
+commit 2c2f7c1, fixed each bank's enable, write enable and read enable
+registers beside its macro's control pins. It gave SIGNOFF FAIL on slack,
+electrical and DRC: setup at the slow corner misses by 0.250 ns on 11
+endpoints (bank 5's tag compare into the align unit, lane 8's products),
+one net is 0.9 fF over its 300 fF capacitance limit, and one 5 nm notch in
+the router's own Metal2 wire breaks rule M2.b. The ECO's repair times nets
+from placement estimates, so it misses weak drivers on long routed nets.
+The ECO stage now also drives every output on a failing path with over
+0.75 ns of slew harder, from its second round, and runs up to six rounds
+(commit 10aae6f). Three such rounds on a copy of run r14's database gave
++0.038 ns of setup slack at a sign-off of that copy, which still failed on
+the capacitance miss, which OpenSTA's own count treats as met, and on the
+notch. The ECO now takes pins within 2 % of a slew or capacitance limit as
+violations. No fix for the notch is in the flow. The targets table above
+gives run r11's figures, since no later clean run is better.
 
 ## Release 1.0
 
