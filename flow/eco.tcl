@@ -62,7 +62,8 @@ if {[eco_slack "routed"] >= 0.0 && [llength $limit_pins] == 0} {
     puts "eco: no violation, the routed database stays as it is"
     close [open $clean w]
     close [open $done w]
-    return
+    # The script runs at the top level, where return stops it with an error (seen on copies of run r14's database)
+    exit 0
 }
 
 # Note each net's pins and each cell before the repair

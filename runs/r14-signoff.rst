@@ -191,5 +191,5 @@ A first try of the same rule from the run's first ECO round, on another copy,
 found 95 such outputs and inserted 56 buffers; its detailed routing did not
 converge (79, then 68 and 68 violations, about 23 minutes an iteration at
 4 threads) and was stopped. The committed rule therefore starts at the
-second round (``OFE_ECO_PATH_FIRST_ROUND``), and the stage runs up to six
+second round (``OFE_ECO_PATH_FIRST_ROUND``), and the stage runs up to eight
 rounds, ending at the first that finds no violation.

@@ -110,8 +110,8 @@ one net is 0.9 fF over its 300 fF capacitance limit, and one 5 nm notch in
 the router's own Metal2 wire breaks rule M2.b. The ECO's repair times nets
 from placement estimates, so it misses weak drivers on long routed nets.
 The ECO stage now also drives every output on a failing path with over
-0.75 ns of slew harder, from its second round, and runs up to six rounds
-(commit 10aae6f). Three such rounds on a copy of run r14's database gave
+0.75 ns of slew harder, from its second round (commit 10aae6f), and runs
+up to eight rounds, ending at the first that finds no violation. Three such rounds on a copy of run r14's database gave
 +0.038 ns of setup slack at a sign-off of that copy, which still failed on
 the capacitance miss, which OpenSTA's own count treats as met, and on the
 notch. The ECO now takes pins within 2 % of a slew or capacitance limit as
