@@ -454,6 +454,16 @@ and the standard-cell area.
      - 1 (M2.b); LVS passes
      - 3.50
      - r14-signoff.rst
+   * - r14y with a seventh to tenth ECO round (pins within 2 % of a limit), by hand on a copy
+     - 2c2f7c1, ECO of 2cc5ff2
+     - sign-off of the copy
+     - +0.038 (func, slow, extracted); electrical passes
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 1 (M2.b); LVS passes
+     - 3.50
+     - r14-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

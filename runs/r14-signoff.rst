@@ -176,9 +176,45 @@ corners loaded, ``report_check_types -max_capacitance -max_count 5`` lists
 ``place23295/X`` at 300.9 fF against 300 fF as VIOLATED, and the same
 command with ``-violators`` lists nothing. The ECO now takes every pin
 within 2 % of its slew or capacitance limit (``OFE_ECO_LIMIT_MARGIN``)
-from the worst 500 pins of each check. A seventh round with that change on
-a further copy (r14z) found 7 such pins and drove them harder (5 buffers
-made stronger, 2 inserted, 14 nets rerouted).
+from the worst 500 pins of each check. Rounds with that change on a further
+copy of the sixth round's database (r14z), at 8 and 12 threads, read::
+
+    round 7   eco: routed, 0 slew and 0 capacitance violations, 7 pins within 2 % of a slew or capacitance limit
+              eco: routed, slow corner, setup 0.038 ns, hold 0.166 ns
+              eco: 7 drivers, 5 buffers made stronger, 2 buffers inserted        14 nets changed
+    round 8   eco: routed, 0 slew and 0 capacitance violations, 1 pins within 2 % of a slew or capacitance limit
+              eco: routed, slow corner, setup -0.043 ns, hold 0.166 ns
+              eco: 2 slow path stages, 1 buffers made stronger, 1 buffers inserted   6 nets changed
+    round 9   eco: routed, 0 slew and 0 capacitance violations, 0 pins within 2 % of a slew or capacitance limit
+              eco: routed, slow corner, setup 0.038 ns, hold 0.166 ns
+              eco: no violation, the routed database stays as it is
+
+The sixth and the ninth round, the first clean ones, each stopped with
+``invoked "return" outside of a proc``: the script's early end for a clean
+layout had never run before, and OpenROAD runs the script at the top
+level. In the flow that error fails the final stage. The script now ends
+such a round with ``exit 0`` (commit 2cc5ff2); a tenth round on the copy
+with that script read the same figures, ended with exit status 0 and left
+the marker that ends the flow's loop.
+
+The copy then took the same fill, final report, GDS and sign-off steps as
+r14y, from 04:00 to 04:19::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    FAIL  drc          3 of 4 items passed
+        fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (2119.68, 949.45) in ofe
+    PASS  lvs          10 of 10 items passed
+    FAIL  record       17 of 18 items passed
+        fail excepted_endpoints: 2522, recorded as 2432 (within 0.02)
+    SIGNOFF FAIL ofe (not signed off): 28 passed; failed: drc, record; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.038 ns at slow, +1.615 ns at typical, +2.296 ns at fast; hold
++0.166, +0.096 and +0.049 ns; shift +25.90 ns; clock slew 76.4 ps, port
+skew 0.158 ns; 75.10 mW, IR drop 1.75 mV; 79,779 placed cells. Only the
+notch and the comparison with run r11's recorded figures failed. This is a
+copy built by hand over ten ECO rounds, not a clean run; no views and
+none of the project's own checks were run on it.
 
 The DRC marker is the same 5 nm notch as in run r14, on a net that no
 further round touched. Rerouting that one net on a copy with the flow's
@@ -193,3 +229,18 @@ converge (79, then 68 and 68 violations, about 23 minutes an iteration at
 4 threads) and was stopped. The committed rule therefore starts at the
 second round (``OFE_ECO_PATH_FIRST_ROUND``), and the stage runs up to eight
 rounds, ending at the first that finds no violation.
+
+Probe after the run: the stricter antenna deck
+----------------------------------------------
+
+The copy of the kit's antenna deck without the credit for a driver that a
+higher metal joins (runs/r11-signoff.rst) was run by KLayout on run r14's
+6_final.gds, from 03:29 to 03:51, written to /var/cache and not committed.
+It flagged 56 gate polygons (302 items over the layers of the cumulative
+rule Ant.b): 50 inside the eight SRAM macros at their input pins, with
+ratios up to 235 (bank 0; 2 polygons above 220, against 10 gates in run
+r11, up to 257), and 6 in the logic outside the macros, at three places,
+with Metal2 or Metal4 ratios of 184 to 201 (the deck's limit for these
+items was not read). The macros' LEF carries no
+antenna gate area, so neither the flow nor the sign-off sees the first
+kind; the second kind was not looked into. The item stays open.

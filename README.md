@@ -115,7 +115,11 @@ up to eight rounds, ending at the first that finds no violation. Three such roun
 +0.038 ns of setup slack at a sign-off of that copy, which still failed on
 the capacitance miss, which OpenSTA's own count treats as met, and on the
 notch. The ECO now takes pins within 2 % of a slew or capacitance limit as
-violations. No fix for the notch is in the flow. The targets table above
+violations, and ends a clean round without the error that would have
+failed the stage; four more rounds on a further copy then gave a sign-off
+with only the notch failing (and the comparison with run r11's recorded
+figures, since the copy was not recorded). No fix for the notch is in the
+flow. The targets table above
 gives run r11's figures, since no later clean run is better.
 
 ## Release 1.0
