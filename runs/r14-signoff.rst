@@ -109,10 +109,12 @@ slew, 1.02 ns), and ``c50_``, an ``sg13g2_xor2_1`` (1.15 ns) behind it;
 the lane products' ``b_is_ix`` paths of lane 8 miss by up to 0.155 ns.
 
 The capacitance miss, ``place23295`` at 300.9 fF against 300 fF, was not
-in the ECO's own reading: a fourth extraction of the final routed database
-(below) read 0 slew and 0 capacitance violations, and -0.284 ns where the
-sign-off read -0.250 ns. The ECO extracts before fill and the sign-off after
-it; the cause of the difference was not looked into further.
+in the ECO's count: a fourth extraction of the final routed database
+(below) counted 0 slew and 0 capacitance violations, although it read the
+same 300.9 fF on that net (the cause is given below, with the copy's
+rounds). That extraction read -0.284 ns where the sign-off read
+-0.250 ns; the ECO extracts before fill and the sign-off after it, and
+that difference was not looked into further.
 
 The DRC marker is a 5 nm notch in the router's own wire of net
 ``_01615_`` in the divider, between a Metal2 segment at x = 2,119.675 um
@@ -145,8 +147,9 @@ The rounds read::
               eco: no violation, the routed database stays as it is
 
 The fifth round reported its 78 changed nets but found no wire on any of
-them to remove; why was not found, and the sixth round's extraction
-read the routed nets as they stood.
+them to remove; why was not found. The sixth round's extraction read the
+routed nets as they stood, and the copy's sign-off found no open net
+(routing passed).
 
 The copy then took the flow's fill, final report and GDS steps
 (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``) and
