@@ -25,7 +25,7 @@ FLOW_FLOORPLAN_INPUTS = flow/flow.mk flow/settings/floorplan.mk flow/outline.tcl
 FLOW_PLACE_INPUTS = flow/settings/place.mk flow/scan_chains.tcl flow/pins.tcl flow/place_anchors.tcl flow/place_release.tcl
 FLOW_CTS_INPUTS = flow/settings/cts.mk flow/cts_trunk.tcl flow/cts.tcl
 FLOW_GRT_INPUTS = flow/settings/route.mk flow/grt.tcl
-FLOW_FINAL_INPUTS = flow/settings/final.mk flow/extract.tcl flow/cut_resistance.tcl flow/eco.tcl
+FLOW_FINAL_INPUTS = flow/settings/final.mk flow/extract.tcl flow/cut_resistance.tcl flow/eco.tcl flow/jogs.py
 
 # Name each stage's result by the content of its inputs and of the stages before it
 # A stage runs again when the content of an input changes, whatever the file dates, and a stamp that exists marks a
@@ -141,7 +141,7 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH): $(FLOW_STAMPS)/grt-$(FLOW_GRT_HASH)
 
 route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 
-# Timing ECO rounds on the routed database, fill, final report and GDS
+# Timing ECO rounds on the routed database, jog patches, fill, final report and GDS
 # Each round reads parasitics extracted in a session of its own, because extraction drops the router's patches from
 # the database that it runs on. A further round sees the nets that the one before rerouted. The rounds end at the
 # first that finds no violation, since that round leaves the database as it is.
@@ -156,6 +156,9 @@ $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	    test -f $(FLOW_RESULTS)/5_5_eco.done || exit 1; \
 	    if test -f $(FLOW_RESULTS)/5_5_eco.clean; then echo "eco: round $$round found no violation"; break; fi; \
 	done
+	openroad -python -exit flow/jogs.py $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb \
+	    >$(FLOW_WORK)/jogs.log 2>&1 || { tail -20 $(FLOW_WORK)/jogs.log; exit 1; }
+	grep -E "^jogs: (found|added|skip)" $(FLOW_WORK)/jogs.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 

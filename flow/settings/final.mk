@@ -28,3 +28,11 @@ export OFE_ECO_CLOCK_SLEW = 0.15
 # spread of the kit's other rule sets; the resistance stays nominal. The ECO and the hand-off SPEF use the same.
 export OFE_CAPACITANCE_slow = 1.12
 export OFE_CAPACITANCE_fast = 0.88
+
+# Router jog patches
+# Jogs up to this length (um) get a patch. The patch covers shapes up to this width across the jog (um), and keeps
+# another net's metal at the layer's spacing plus this margin (um), which covers Metal2's 0.24 um rule for lines over
+# 0.195 um wide.
+export OFE_JOG_LENGTH = 0.01
+export OFE_JOG_COLUMN_WIDTH = 0.3
+export OFE_JOG_SPACE_MARGIN = 0.03
