@@ -1142,11 +1142,21 @@ non-default rules are dropped first, because incremental global routing
 stopped with GRT-0183 after it had disabled some of them itself. Their wires
 are already routed and keep their spacing. The repaired
 nets are timed from placement estimates at nominal capacitance during the
-repair, so the stage runs three ECO rounds (OFE_ECO_ROUNDS), each on a
-fresh extraction of the nets that the round before rerouted. A round that
-finds no violation leaves the database as it is. On run r8's routed
-database the first round reached +0.053 ns by its own timing, and the next
-extraction read -0.728 ns on about 20 endpoints, down from 166.
+repair, so the stage runs up to eight ECO rounds (OFE_ECO_ROUNDS), each on
+a fresh extraction of the nets that the round before rerouted, and stops at
+the first round that finds no violation, which leaves the database as it
+is. On run r8's routed database the first round reached +0.053 ns by its
+own timing, and the next extraction read -0.728 ns on about 20 endpoints,
+down from 166. For the same reason, from the second round on, every output
+on a failing setup path whose extracted slew at the slow corner exceeds
+0.75 ns gets a stronger driver, as a net over its limit does. In run r14
+repair_timing never reached bank 3's enable path, which the extraction read
+at -1.320 ns behind such a driver. The first round leaves these outputs to
+repair_timing, because 56 buffers added there on a copy of run r14's
+database left detailed routing with 68 violations that did not converge.
+OpenSTA's violation count treats a capacitance 0.9 fF over its limit as met,
+so every pin within 2 % of its slew or capacitance limit counts as a
+violation.
 
 The ECO makes its drive and clock-gate buffers itself rather than through
 insert_buffer, which stopped with EST-0104 (inconsistent parasitics state)
@@ -1160,6 +1170,16 @@ Every repair may change a cell's footprint. The kit's platform settings
 allow only cells of the same footprint, which kept x1 gates driving nets of
 over 200 fF in run r7, while every repair in this flow is followed by
 legalization.
+
+After the last ECO round, every router jog of at most 10 nm gets a patch of
+metal on its own net (flow/jogs.py). The router can leave a wire 5 nm off
+its track and join it to an on-track via with such a jog. The steps between
+wire edge and via enclosure pass the router's own check, but in run r14 one
+of them stood 0.2099 um from a corner across the wire, which the kit's rule
+M2.b (0.21 um notch) flags. The patch fills the bounding box of the narrow
+shapes around the jog (at most 0.3 um across it), so that the steps vanish.
+A patch that would bring another net's metal closer than the layer's
+spacing plus 0.03 um is left out, and the stage lists it in its log.
 
 Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap cells placed
 after routing can break the Metal1 spacing to routed wires.

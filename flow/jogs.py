@@ -84,27 +84,33 @@ for net in block.getNets():
 print("jogs: found %d jogs of at most %d nm" % (len(jogs), jog_length * 1000 // dbu))
 
 # Size each patch to the narrow shapes around its jog
-# The patch fills the bounding box of the off-track wire, its via enclosures and the router's own patches.
+# The patch fills the bounding box of the off-track wire, its via enclosures, the router's own patches and the
+# rest of the straight run that they touch.
 patches = []
 for net, layer, start, end in jogs:
     along_x = start[1] == end[1]
     spot = (layer, min(start[0], end[0]) - 1, min(start[1], end[1]) - 1,
             max(start[0], end[0]) + 1, max(start[1], end[1]) + 1)
-    column = []
-    for shape in net_shapes(net):
-        if shape[0] != layer or not touches(shape, spot):
-            continue
-        width = shape[3] - shape[1] if along_x else shape[4] - shape[2]
-        if width <= narrow_width:
-            column.append(shape)
+    narrow = [shape for shape in net_shapes(net) if shape[0] == layer and
+              (shape[3] - shape[1] if along_x else shape[4] - shape[2]) <= narrow_width]
+    column = [shape for shape in narrow if touches(shape, spot)]
     if not column:
         print("jogs: skip %s %s at %s: no shape around the jog" % (net.getName(), layer, end))
         continue
-    patch = (layer, min(s[1] for s in column), min(s[2] for s in column),
-             max(s[3] for s in column), max(s[4] for s in column))
+
+    # Grow the patch along the whole run, so that no step is left at its ends
+    while True:
+        patch = (layer, min(s[1] for s in column), min(s[2] for s in column),
+                 max(s[3] for s in column), max(s[4] for s in column))
+        grown = [shape for shape in narrow if touches(shape, patch)]
+        if len(grown) == len(column):
+            break
+        column = grown
     across = patch[3] - patch[1] if along_x else patch[4] - patch[2]
     if across > narrow_width:
         print("jogs: skip %s %s at %s: shapes around the jog span %.3f um" % (net.getName(), layer, end, across / dbu))
+        continue
+    if any(other is net and known == patch for other, known, _, _ in patches):
         continue
     patches.append((net, patch, end, column))
 
