@@ -84,11 +84,16 @@ for net in block.getNets():
 print("jogs: found %d jogs of at most %d nm" % (len(jogs), jog_length * 1000 // dbu))
 
 # Size each patch to the narrow shapes around its jog
+# Only runs along the layer's direction are patched. In run r14z patches on runs across it, where a via enclosure is
+# wider than the wire, left steps at their ends that the M2.b and M3.b rules flagged.
 # The patch fills the bounding box of the off-track wire, its via enclosures, the router's own patches and the
 # rest of the straight run that they touch.
 patches = []
 for net, layer, start, end in jogs:
     along_x = start[1] == end[1]
+    if along_x != (db.getTech().findLayer(layer).getDirection() == "VERTICAL"):
+        print("jogs: skip %s %s at %s: the run is across the layer's direction" % (net.getName(), layer, end))
+        continue
     spot = (layer, min(start[0], end[0]) - 1, min(start[1], end[1]) - 1,
             max(start[0], end[0]) + 1, max(start[1], end[1]) + 1)
     narrow = [shape for shape in net_shapes(net) if shape[0] == layer and
@@ -198,7 +203,7 @@ for net, patch, anchor, column in patches:
     encoder.addRect(patch[1] - anchor[0], patch[2] - anchor[1], patch[3] - anchor[0], patch[4] - anchor[1])
     encoder.end()
     added += 1
-    print("jogs: patch %s %.3f x %.3f um" % (where, (patch[3] - patch[1]) / dbu, (patch[4] - patch[2]) / dbu))
+    print("jogs: patch %s, %.3f %.3f %.3f %.3f" % (where, *(value / dbu for value in patch[1:])))
 
 print("jogs: added %d patches for %d jogs" % (added, len(jogs)))
 odb.write_db(db, output)
