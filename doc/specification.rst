@@ -1171,15 +1171,19 @@ allow only cells of the same footprint, which kept x1 gates driving nets of
 over 200 fF in run r7, while every repair in this flow is followed by
 legalization.
 
-After the last ECO round, every router jog of at most 10 nm gets a patch of
-metal on its own net (flow/jogs.py). The router can leave a wire 5 nm off
-its track and join it to an on-track via with such a jog. The steps between
-wire edge and via enclosure pass the router's own check, but in run r14 one
-of them stood 0.2099 um from a corner across the wire, which the kit's rule
-M2.b (0.21 um notch) flags. The patch fills the bounding box of the narrow
-shapes around the jog (at most 0.3 um across it), so that the steps vanish.
-A patch that would bring another net's metal closer than the layer's
-spacing plus 0.03 um is left out, and the stage lists it in its log.
+After the last ECO round, every router jog of at most 10 nm on a run along
+its layer's direction gets a patch of metal on its own net (flow/jogs.py).
+The router can leave a wire 5 nm off its track and join it to an on-track
+via with such a jog. The steps between wire edge and via enclosure pass the
+router's own check, but in run r14 one of them stood 0.2099 um from a corner
+across the wire, which the kit's rule M2.b (0.21 um notch) flags. The patch
+fills the bounding box of the straight run of narrow shapes (at most 0.3 um
+across) that holds the jog, so that the steps vanish. A patch that would
+bring another net's metal closer than the layer's spacing plus 0.03 um is
+left out, and the stage lists it in its log. Runs across the layer's
+direction get no patch, because there a via enclosure is wider than the
+wire, and on a copy of run r14's database such patches left steps at their
+ends that broke M2.b and M3.b.
 
 Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap cells placed
 after routing can break the Metal1 spacing to routed wires.
