@@ -464,6 +464,16 @@ and the standard-cell area.
      - 1 (M2.b); LVS passes
      - 3.50
      - r14-signoff.rst
+   * - trial t15, jog patches (flow/jogs.py of 55ac3a1) on the copy r14z
+     - 2c2f7c1, ECO of 2cc5ff2, patches of 55ac3a1
+     - sign-off DRC, LVS, routing, antenna, parasitics of the copy
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0; LVS passes
+     - 3.50
+     - t15-jog-patches.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once
@@ -473,7 +483,9 @@ round would stop on a buffer name made by the first. Run r12 was stopped
 after its first ECO round, since placing the scrubber's registers beside
 their banks had made setup worse at placement, global route and routing (r12-scrubber.rst); a first
 start of it was stopped in placement, because its pending list still held a
-row.
+row. Run r15 was stopped in its clock-tree stage and run r16 in its
+clock-tree stage, since trial t15 showed that their jog patches left new
+DRC markers (t15-jog-patches.rst).
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).
