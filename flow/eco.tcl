@@ -193,12 +193,32 @@ proc eco_strengthen {iterm prefix} {
     return inserted
 }
 set done_count [dict create swapped 0 inserted 0 nothing 0]
+set strongest_nets {}
 dict for {name net} $drivers {
-    dict incr done_count [eco_strengthen [sta::sta_to_db_pin [get_pins $name]] eco_drive]
+    set done [eco_strengthen [sta::sta_to_db_pin [get_pins $name]] eco_drive]
+    dict incr done_count $done
+    if {$done eq "nothing"} {
+        lappend strongest_nets [[sta::sta_to_db_net $net] getName]
+    }
 }
 global_connect
 puts "eco: [dict size $drivers] drivers, [dict get $done_count swapped] buffers made stronger,\
     [dict get $done_count inserted] buffers inserted"
+
+# Buffer each load at its slew limit beside itself where the driver is already the largest buffer
+# In run r17 an sg13g2_buf_16 in the west strip drove bank 2's A_BIST_REN through 1,816 um of wire at 0.852 ns
+# against the macro's 0.595 ns, and rounds 4 to 8 left it as it was. The buffer beside the load sees the long wire
+# against a standard cell's slew limit and drives the load over a short one.
+set load_buffers 0
+foreach pin $limit_pins {
+    set iterm [sta::sta_to_db_pin [get_pins -quiet $pin]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[lsearch -exact $strongest_nets [[$iterm getNet] getName]] < 0} continue
+    eco_buffer $iterm eco_load SIGNAL
+    incr load_buffers
+}
+global_connect
+puts "eco: $load_buffers loads buffered beside themselves, behind the largest buffer"
 
 # Drive the slow stages of failing paths the same way, leaving drivers that the slew repair above has handled
 set done_count [dict create swapped 0 inserted 0 nothing 0]
@@ -339,6 +359,10 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 global_connect
 
 # Write the repaired database in place of the routed one
+# A round that changed no net leaves the same layout to the next, which would find the same, so the rounds stop.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+if {[dict size $touched] == 0} {
+    close [open $::env(RESULTS_DIR)/5_5_eco.same w]
+}
 close [open $done w]
 puts "eco: wrote $::env(RESULTS_DIR)/5_2_route.odb"

@@ -149,12 +149,14 @@ $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	$(call flow_forget,7)
 	cp $(FLOW_WORK)/ofe.routed.odb $(FLOW_RESULTS)/5_2_route.odb
 	for round in $$(seq $(OFE_ECO_ROUNDS)); do \
-	    rm -f $(FLOW_RESULTS)/5_4_extract*.spef $(FLOW_RESULTS)/5_5_eco.done $(FLOW_RESULTS)/5_5_eco.clean; \
+	    rm -f $(FLOW_RESULTS)/5_4_extract*.spef $(FLOW_RESULTS)/5_5_eco.done $(FLOW_RESULTS)/5_5_eco.clean \
+	        $(FLOW_RESULTS)/5_5_eco.same; \
 	    $(ORFS_RUN)=5_4_extract_$$round RUN_SCRIPT=$(abspath flow/extract.tcl) || exit 1; \
 	    test -s $(FLOW_RESULTS)/5_4_extract.spef || exit 1; \
 	    OFE_ECO_ROUND=$$round $(ORFS_RUN)=5_5_eco_$$round RUN_SCRIPT=$(abspath flow/eco.tcl) || exit 1; \
 	    test -f $(FLOW_RESULTS)/5_5_eco.done || exit 1; \
 	    if test -f $(FLOW_RESULTS)/5_5_eco.clean; then echo "eco: round $$round found no violation"; break; fi; \
+	    if test -f $(FLOW_RESULTS)/5_5_eco.same; then echo "eco: round $$round changed no net, no round follows"; break; fi; \
 	done
 	openroad -python -exit flow/jogs.py $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb \
 	    >$(FLOW_WORK)/jogs.log 2>&1 || { tail -20 $(FLOW_WORK)/jogs.log; exit 1; }
