@@ -195,9 +195,9 @@ proc eco_strengthen {iterm prefix} {
 set done_count [dict create swapped 0 inserted 0 nothing 0]
 set strongest_nets {}
 dict for {name net} $drivers {
-    set done [eco_strengthen [sta::sta_to_db_pin [get_pins $name]] eco_drive]
-    dict incr done_count $done
-    if {$done eq "nothing"} {
+    set result [eco_strengthen [sta::sta_to_db_pin [get_pins $name]] eco_drive]
+    dict incr done_count $result
+    if {$result eq "nothing"} {
         lappend strongest_nets [[sta::sta_to_db_net $net] getName]
     }
 }

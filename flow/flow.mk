@@ -160,7 +160,7 @@ $(FLOW_STAMPS)/final-$(FLOW_FINAL_HASH): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_HASH)
 	done
 	openroad -python -exit flow/jogs.py $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb \
 	    >$(FLOW_WORK)/jogs.log 2>&1 || { tail -20 $(FLOW_WORK)/jogs.log; exit 1; }
-	grep -E "^jogs: (found|added|skip)" $(FLOW_WORK)/jogs.log
+	grep -E "^jogs: (found|added)" $(FLOW_WORK)/jogs.log
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	touch $@
 

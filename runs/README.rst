@@ -474,6 +474,16 @@ and the standard-cell area.
      - 0; LVS passes
      - 3.50
      - t15-jog-patches.rst
+   * - r17, make signoff from a clean checkout, jog patches and the ECO's driver rule
+     - 74ae9e5
+     - sign-off
+     - +0.062 (func, slow, extracted); -0.346 at global route
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0; LVS passes
+     - 3.50
+     - r17-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

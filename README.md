@@ -12,9 +12,9 @@ described in doc/specification.rst, its ports and registers in
 doc/interface.rst, the review of its plan in doc/design_review.rst, and its
 integration in the chip in doc/integration.rst.
 
-![Routed layout of run r11: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r17: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r11 (runs/r11-signoff.rst), drawn by
+The picture is the final layout of run r17 (runs/r17-signoff.rst), drawn by
 the commands of `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
@@ -32,95 +32,68 @@ Tag scrubber). No port cycle changed in either.
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r11 (runs/r11-signoff.rst): one
+Layout and sign-off figures come from run r17 (runs/r17-signoff.rst): one
 `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout of
-commit 0656199 with an empty build folder. Figures marked "bench" come from
+commit 74ae9e5 with an empty build folder. Figures marked "bench" come from
 the sign-off command's bench check in that run. The block is not signed off.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: -0.101 slow (9 endpoints, -0.285 ns), +1.514 typ, +2.282 fast; shift: +25.60 slow, +27.16 typ, +27.93 fast | r11 sign-off | open (signoff/pending) |
-| hold, every mode and corner | 0 ns | func: +0.200 slow, +0.113 typ, +0.053 fast; shift: +0.228, +0.117, +0.053 | r11 sign-off | met |
-| slew, capacitance, fanout | Liberty limits | no slew, capacitance or fanout miss at any corner | r11 sign-off | met |
-| clock slew, port skew | 150 ps, 0.5 ns | 101 ps at typ; port skew 0.165 ns | r11 sign-off | met |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r11 sign-off | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r11 sign-off | met |
-| routing, antennas | clean | no open or short, antenna check passes | r11 sign-off | met |
-| static IR drop per rail | 3 % | 1.8 mV (0.15 %) at 75.28 mW | r11 sign-off | met |
-| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r11 | met |
-| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r11 | met |
-| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r11 | met |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: +0.062 slow, +1.605 typ, +2.278 fast; shift: +25.88 slow, +27.25 typ, +27.93 fast | r17 sign-off | met |
+| hold, every mode and corner | 0 ns | func: +0.155 slow, +0.089 typ, +0.049 fast; shift: +0.155, +0.089, +0.049 | r17 sign-off | met |
+| slew, capacitance, fanout | Liberty limits | one slew miss: bank 2's A_BIST_REN at 0.852 ns against 0.595 ns (slow), 0.724 against 0.476 (typ), 0.620 against 0.380 (fast), in both modes; no capacitance or fanout miss | r17 sign-off | open (signoff/pending) |
+| clock slew, port skew | 150 ps, 0.5 ns | 76.6 ps at typ; port skew 0.153 ns | r17 sign-off | met |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r17 sign-off | met |
+| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r17 sign-off | met |
+| routing, antennas | clean | no open or short, antenna check passes | r17 sign-off | met |
+| static IR drop per rail | 3 % | 1.75 mV (0.15 %) at 75.12 mW | r17 sign-off | met |
+| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r17 | met |
+| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r17 | met |
+| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r17 | met |
 | no event lost or reordered under stall | none | none in 12 runs (runs/bench-rates.rst) | bench | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r11 sign-off | met |
-| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r11 sign-off, goals | met |
-| placed cells | about 31,000 | 63,282 synthesized, 79,240 placed | r11 | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.083 mm2 in the final layout | r11 | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r11 | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.05 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r11 | met |
-| full scan with clock gating | full | 5,822 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r11 | met |
-| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r11 | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 546 registers reached in one period, no exception, worst +0.657 ns | make stall-check, r11 | met |
-| region density (design review R9) | 60 % | north band 58.6 %, south band 58.5 % | make density-check, r11 | met |
-| mutants caught | as locked | mutants check passes (100 %) | r11 sign-off and CI | met |
-| line and branch coverage over all runs | 90 % | 99.3 % lines and branches, no exclusions | r11 sign-off and CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r11 | built, not from a signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack alone: 28 checks passed; record not applicable, since the run wrote runs/signoff.csv | r11 sign-off | open |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r17 sign-off | met |
+| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r17 sign-off, goals | met |
+| placed cells | about 31,000 | 63,460 synthesized, 79,886 placed | r17 | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.095 mm2 in the final layout | r17 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r17 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.15 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r17 | met |
+| full scan with clock gating | full | 5,870 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r17 | met |
+| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r17 | met |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 554 registers reached in one period, no exception, worst +0.923 ns | make stall-check, r17 | met |
+| region density (design review R9) | 60 % | north band 59.7 %, south band 59.0 % | make density-check, r17 | met |
+| mutants caught | as locked | mutants check passes (100 %) | r17 sign-off and CI | met |
+| line and branch coverage over all runs | 90 % | 99.4 % lines (613 of 617), 99.3 % branches (298 of 300), no exclusions | r17 sign-off and CI | met |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r17 | built, not from a signed-off layout |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical alone (the one slew pin): 28 checks passed; record not applicable, since the run wrote runs/signoff.csv | r17 sign-off | open |
 
 ## Status
 
-Run r11 (runs/r11-signoff.rst), one `make signoff` from a clean checkout of
-commit 0656199, gave SIGNOFF FAIL on slack alone. Setup at the slow corner
-misses by 0.101 ns on 9 endpoints, all on one path: bank 1's scrub word from
-its capture register beside the macro to the scrubber in the west strip and
-back to the bank's address register. Hold meets at every corner, and there
-is no slew, capacitance or fanout miss. The block is not signed off.
-Release 1.0 (below) is this run's layout. The open items are listed in
-signoff/pending with their figures.
+Run r17 (runs/r17-signoff.rst), one `make signoff` from a clean checkout of
+commit 74ae9e5, gave SIGNOFF FAIL on electrical alone. Setup and hold meet
+in every mode and corner (+0.062 ns setup at the slow corner), DRC and LVS
+pass, and every project check passes. One pin misses its slew limit at all
+three corners: bank 2's macro input `A_BIST_REN`, driven by an
+`sg13g2_buf_16` in the west strip through 1,816 um of wire. The block is not
+signed off. The open item is listed in signoff/pending with its figures.
 
-Setup at the slow corner came down over the runs from -0.945 ns (r6)
-and -0.810 ns (r7) to -0.587 ns (r8) and -0.101 ns (r11). Run r8 closed the
-clock slew, port skew, slew and most capacitance items of run r7 by
-balancing the clock regions and placing the registers that talk to macro
-pins beside them; run r11 closed the rest by an ECO that reads the
-sign-off's own parasitics (runs/trial-d-eco.rst). The ECO alone does not
-close the scrub path, since its two crossings of the north band are in the
-placement. Run r12 placed each bank's scrubber registers beside that bank
-to remove them; setup then came out worse at placement, global route and
-routing, since the scrubber's shared control had to reach all eight banks,
-and the run was stopped after one ECO round at -2.740 ns
-(runs/r12-scrubber.rst). The change was taken back. The bank now registers
-its stale lanes a cycle before the scrub write, so that the decision starts
-beside the bank (doc/specification.rst, section Tag scrubber).
+The ECO stage had no rule for a load whose driver is already the largest
+buffer, so its last three rounds changed nothing. Commit 8e5422f gives such
+a load a buffer beside itself and stops the rounds after one that changes
+no net. That rule has been tried only on a copy of run r17's database
+(runs/r17-signoff.rst), not yet in a clean run.
 
-Run r13 (runs/r13-signoff.rst), one `make signoff` from a clean checkout of
-commit 2f10a51, which holds that change, removed bank 1's scrub path but gave
-SIGNOFF FAIL on slack and electrical. Setup at the slow corner misses by
-0.271 ns on 4 endpoints, all at bank 3's macro enable register, which was
-placed in the band on the other side of the macro column, and one net that
-the last ECO round buffered misses the slew limit. Two more ECO rounds on a
-copy of its database removed the slew miss and left -0.128 ns on that one
-path.
-
-Run r14 (runs/r14-signoff.rst), one `make signoff` from a clean checkout of
-commit 2c2f7c1, fixed each bank's enable, write enable and read enable
-registers beside its macro's control pins. It gave SIGNOFF FAIL on slack,
-electrical and DRC: setup at the slow corner misses by 0.250 ns on 11
-endpoints (bank 5's tag compare into the align unit, lane 8's products),
-one net is 0.9 fF over its 300 fF capacitance limit, and one 5 nm notch in
-the router's own Metal2 wire breaks rule M2.b. The ECO's repair times nets
-from placement estimates, so it misses weak drivers on long routed nets.
-The ECO stage now also drives every output on a failing path with over
-0.75 ns of slew harder, from its second round (commit 10aae6f), and runs
-up to eight rounds, ending at the first that finds no violation. Three such rounds on a copy of run r14's database gave
-+0.038 ns of setup slack at a sign-off of that copy, which still failed on
-the capacitance miss, which OpenSTA's own count treats as met, and on the
-notch. The ECO now takes pins within 2 % of a slew or capacitance limit as
-violations, and ends a clean round without the error that would have
-failed the stage; four more rounds on a further copy then gave a sign-off
-with only the notch failing (and the comparison with run r11's recorded
-figures, since the copy was not recorded). No fix for the notch is in the
-flow. The targets table above
-gives run r11's figures, since no later clean run is better.
+Setup at the slow corner came down over the runs from -0.945 ns (r6) and
+-0.810 ns (r7) to -0.587 ns (r8), -0.101 ns (r11), -0.271 ns (r13),
+-0.250 ns (r14) and +0.062 ns (r17). Run r8 closed the clock slew, port
+skew, slew and most capacitance items of run r7 by balancing the clock
+regions and placing the registers that talk to macro pins beside them. Run
+r11 closed the rest by an ECO that reads the sign-off's own parasitics
+(runs/trial-d-eco.rst). Run r13 moved bank 1's scrub decision beside the
+bank, and run r14 fixed each bank's enable registers beside its macro's
+control pins. Run r17 closed setup with the ECO rule that drives every
+output on a failing path with over 0.75 ns of extracted slew harder, since
+the flow's repair times nets from placement estimates, and closed run r14's
+M2.b notch with the jog patch stage (runs/t15-jog-patches.rst).
 
 ## Release 1.0
 
@@ -134,7 +107,9 @@ the SDC of modes func and shift. `make signoff` writes them with `make
 views` into build/flow/views, and `make view-check` reads them back; none is
 committed, so build them from a checkout of 0656199. Still open: the setup
 miss (signoff/pending), and antennas inside the SRAM macros that a stricter
-deck than the kit's flags at their input pins (runs/r11-signoff.rst).
+deck than the kit's flags at their input pins (runs/r11-signoff.rst). Run
+r17's layout meets timing but misses one slew limit, and it has not been
+released.
 
 ## Design notes
 
