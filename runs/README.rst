@@ -484,6 +484,16 @@ and the standard-cell area.
      - 0; LVS passes
      - 3.50
      - r17-signoff.rst
+   * - r17 with a ninth ECO round (load buffer rule of 8e5422f), by hand on a copy r17a
+     - 74ae9e5, ECO of 68de731
+     - sign-off of the copy
+     - +0.062 (func, slow, extracted); electrical passes
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0; LVS passes
+     - 3.50
+     - r17-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

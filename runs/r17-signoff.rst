@@ -108,9 +108,30 @@ Setup closed by the ECO's driver rule: the extraction of round 2 listed 30
 outputs on failing paths with over 0.75 ns of slew, and rounds 2 to 5 drove
 them harder until round 6 read +0.051 ns. The sign-off read +0.062 ns.
 
+Copy r17a
+---------
+
+A ninth ECO round with the new rule ran by hand on a copy of the run's
+final ECO database, followed by the patch stage, fill, GDS and a full
+sign-off of the copy. The round read the same +0.051 ns and one slew
+violation, buffered the one load, and changed 2 nets. The first try of the
+round wrote its database but then failed the stage's done check, since the
+new rule's result overwrote the variable that names the done file; the
+flow would have stopped there. That is fixed in commit 68de731, and the
+copy went on from the written database. The copy's sign-off passed every
+design check (setup +0.062 ns at the slow corner, hold +0.049 ns, no slew,
+capacitance or fanout miss, DRC, LVS, antenna, IR drop and routing pass).
+It reported FAIL only on bookkeeping: its checkout's pending list still held
+the rows for slack, electrical and DRC, which the sign-off fails once
+nothing fails under them, and its record check compared with run r11's
+figures (excepted endpoints 2,522 against 2,432). The patch stage ran a
+second time on that copy, over the patches of run r17, and added the same
+816 rectangles again. This is a copy, not a clean run.
+
 Not checked
 -----------
 
-The run is not signed off. The new ECO rule was tried only on a copy of this
-run's database (below, if recorded), not in a clean run. The stricter
-antenna probe of run r14 was not repeated on this layout.
+The run is not signed off. The new ECO rule was tried only on the copy
+above, not in a clean run, and the project's own checks were not run on the
+copy. The stricter antenna probe of run r14 was not repeated on this
+layout.

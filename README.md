@@ -79,8 +79,9 @@ signed off. The open item is listed in signoff/pending with its figures.
 The ECO stage had no rule for a load whose driver is already the largest
 buffer, so its last three rounds changed nothing. Commit 8e5422f gives such
 a load a buffer beside itself and stops the rounds after one that changes
-no net. That rule has been tried only on a copy of run r17's database
-(runs/r17-signoff.rst), not yet in a clean run.
+no net. On a copy of run r17's database one more round with that rule
+removed the miss, and the copy's sign-off then found no design item failing
+(runs/r17-signoff.rst). That is a copy, not a clean run.
 
 Setup at the slow corner came down over the runs from -0.945 ns (r6) and
 -0.810 ns (r7) to -0.587 ns (r8), -0.101 ns (r11), -0.271 ns (r13),
