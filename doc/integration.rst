@@ -590,11 +590,13 @@ What was not checked
   model of shift mode.
 * Antennas inside the SRAM macros are open. The sign-off's antenna check
   passes, but a stricter copy of the kit's antenna deck, which does not count
-  a driver that only a higher metal joins, read run r11's GDS and flagged 34
-  gates, all inside the macros at their input pins, with cumulative ratios up
-  to 257 against 200 (10 above 220). The macros' abstracts carry no antenna
-  gate area, so the flow's antenna repair does not see these nets. A diode
-  beside each macro input pin would cover them; none is placed yet.
+  a driver that only a higher metal joins, flags gates inside the macros at
+  their input pins. On run r17's GDS it found 58 gate polygons there, with
+  cumulative ratios up to 248 against 200 (runs/r18-signoff.rst). The
+  macros' abstracts do carry an antenna gate area on every input, which the
+  flow's antenna repair reads, and by its rule these nets pass. A diode
+  beside each flagged macro input pin would cover them under the stricter
+  rule; none is placed.
 * Pin access was tried in OpenROAD only, on the block alone in a test
   floorplan. The GDS is checked by the sign-off's DRC and LVS, not by the view
   check.

@@ -72,7 +72,9 @@ pins, with cumulative antenna ratios from 201 to 257 against the limit of
     bank 2: 4 gates, up to 248     bank 7: 4 gates, up to 206
     bank 3: 4 gates, up to 207     logic outside the macros: none
 
-The macros' LEF carries no antenna gate area, so the flow's antenna repair
-and the sign-off's antenna check do not see these nets. The item is open.
+The flow's antenna repair and the sign-off's antenna check pass these nets.
+(An earlier version of this record said that the macros' LEF carries no
+antenna gate area. That is wrong: every input pin of the macro's LEF has
+one, as runs/r18-signoff.rst notes.) The item is open.
 A diode beside each macro input pin, placed before global routing, would
 cover it; it is not in the flow yet.

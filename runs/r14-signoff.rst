@@ -244,6 +244,6 @@ rule Ant.b): 50 inside the eight SRAM macros at their input pins, with
 ratios up to 235 (bank 0; 2 polygons above 220, against 10 gates in run
 r11, up to 257), and 6 in the logic outside the macros, at three places,
 with Metal2 or Metal4 ratios of 184 to 201 (the deck's limit for these
-items was not read). The macros' LEF carries no
-antenna gate area, so neither the flow nor the sign-off sees the first
-kind; the second kind was not looked into. The item stays open.
+items was not read). The flow and the sign-off pass both kinds by their
+own rules. (This record first said that the macros' LEF carries no antenna
+gate area, which is wrong; see runs/r18-signoff.rst.) The item stays open.
