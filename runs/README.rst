@@ -494,6 +494,16 @@ and the standard-cell area.
      - 0; LVS passes
      - 3.50
      - r17-signoff.rst
+   * - r18, make signoff from a clean checkout, the ECO's load buffer rule
+     - e6bd94e
+     - sign-off, SIGNOFF PASS
+     - +0.062 (func, slow, extracted); -0.346 at global route
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0; LVS passes
+     - 3.50
+     - r18-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

@@ -79,6 +79,15 @@ changes of the 9-lane placements, the draw caught 30 of 30 and 20 of 20. The
 tool set the ``capture_valid`` mutant aside, that is replaced it without a
 proof, and proved one lost reset of a bank's read flag equivalent.
 
+In runs r17 and r18 (commits 74ae9e5 and e6bd94e) the control draw caught 19
+of 20, within its bar of 70 %. The survivor sets bank 1's scrub hit in
+rtl/ofe_scrubber.sv, line 63, to 0. That term keeps an event's lane out of
+the scrub mask when the event's centre write lands on the word that bank 1's
+scrubber has read and not yet written back. No bench run makes that
+collision on bank 1 in a way that changes a record, so the survivor stands
+and needs a directed test. The
+design is not changed for it.
+
 Four-state reset simulation
 ---------------------------
 

@@ -2,7 +2,7 @@ name,figure,value
 ofe,bench_clustered_cycles_per_event,5
 ofe,bench_cycles_per_event,5
 ofe,bench_latency_cycles,30
-ofe,cell_area_um2,1.09511e+06
+ofe,cell_area_um2,1.09493e+06
 ofe,core_area_um2,3.49576e+06
 ofe,die_area_um2,3.57892e+06
 ofe,excepted_endpoints,2522
@@ -10,8 +10,8 @@ ofe,exceptions,8
 ofe,hold_slack_ns,0.049331
 ofe,max_delays_ns,48.7
 ofe,period_ns,8.7
-ofe,power_mw,75.1214
-ofe,setup_slack_ns,0.06218
+ofe,power_mw,75.1229
+ofe,setup_slack_ns,0.062142
 ofe,synth_cells,63460
 ofe,timed_endpoints,28454
-ofe,wire_length_um,6.14926e+06
+ofe,wire_length_um,6.14888e+06

@@ -12,9 +12,9 @@ described in doc/specification.rst, its ports and registers in
 doc/interface.rst, the review of its plan in doc/design_review.rst, and its
 integration in the chip in doc/integration.rst.
 
-![Routed layout of run r17: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r18: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r17 (runs/r17-signoff.rst), drawn by
+The picture is the final layout of run r18 (runs/r18-signoff.rst), drawn by
 the commands of `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
@@ -32,60 +32,59 @@ Tag scrubber). No port cycle changed in either.
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r17 (runs/r17-signoff.rst): one
+Layout and sign-off figures come from run r18 (runs/r18-signoff.rst): one
 `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout of
-commit 74ae9e5 with an empty build folder. Figures marked "bench" come from
-the sign-off command's bench check in that run. The block is not signed off.
+commit e6bd94e with an empty build folder. Figures marked "bench" come from
+the sign-off command's bench check in that run. The run gave SIGNOFF PASS.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: +0.062 slow, +1.605 typ, +2.278 fast; shift: +25.88 slow, +27.25 typ, +27.93 fast | r17 sign-off | met |
-| hold, every mode and corner | 0 ns | func: +0.155 slow, +0.089 typ, +0.049 fast; shift: +0.155, +0.089, +0.049 | r17 sign-off | met |
-| slew, capacitance, fanout | Liberty limits | one slew miss: bank 2's A_BIST_REN at 0.852 ns against 0.595 ns (slow), 0.724 against 0.476 (typ), 0.620 against 0.380 (fast), in both modes; no capacitance or fanout miss | r17 sign-off | open (signoff/pending) |
-| clock slew, port skew | 150 ps, 0.5 ns | 76.6 ps at typ; port skew 0.153 ns | r17 sign-off | met |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r17 sign-off | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r17 sign-off | met |
-| routing, antennas | clean | no open or short, antenna check passes | r17 sign-off | met |
-| static IR drop per rail | 3 % | 1.75 mV (0.15 %) at 75.12 mW | r17 sign-off | met |
-| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r17 | met |
-| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r17 | met |
-| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r17 | met |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: +0.062 slow, +1.607 typ, +2.282 fast; shift: +25.89 slow, +27.26 typ, +27.93 fast | r18 sign-off | met |
+| hold, every mode and corner | 0 ns | func: +0.155 slow, +0.089 typ, +0.049 fast; shift: +0.155, +0.089, +0.049 | r18 sign-off | met |
+| slew, capacitance, fanout | Liberty limits | no miss; worst slew bank 1's A_ADDR[5] at 0.555 ns against 0.595 ns (slow), worst capacitance 293.2 fF against 300 fF | r18 sign-off | met |
+| clock slew, port skew | 150 ps, 0.5 ns | 76.9 ps at typ; port skew 0.223 ns (clk, slow) | r18 sign-off | met |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass | r18 sign-off | met |
+| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) | r18 sign-off | met |
+| routing, antennas | clean | no open or short, antenna check passes | r18 sign-off | met |
+| static IR drop per rail | 3 % | 1.75 mV (0.15 %) at 75.12 mW | r18 sign-off | met |
+| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r18 | met |
+| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r18 | met |
+| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r18 | met |
 | no event lost or reordered under stall | none | none in 12 runs (runs/bench-rates.rst) | bench | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r17 sign-off | met |
-| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r17 sign-off, goals | met |
-| placed cells | about 31,000 | 63,460 synthesized, 79,886 placed | r17 | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.095 mm2 in the final layout | r17 | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r17 | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.15 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r17 | met |
-| full scan with clock gating | full | 5,870 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r17 | met |
-| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r17 | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 554 registers reached in one period, no exception, worst +0.923 ns | make stall-check, r17 | met |
-| region density (design review R9) | 60 % | north band 59.7 %, south band 59.0 % | make density-check, r17 | met |
-| mutants caught | as locked | mutants check passes (100 %) | r17 sign-off and CI | met |
-| line and branch coverage over all runs | 90 % | 99.4 % lines (613 of 617), 99.3 % branches (298 of 300), no exclusions | r17 sign-off and CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r17 | built, not from a signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical alone (the one slew pin): 28 checks passed; record not applicable, since the run wrote runs/signoff.csv | r17 sign-off | open |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim) | r18 sign-off | met |
+| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r18 sign-off, goals | met |
+| placed cells | about 31,000 | 63,460 synthesized, 79,105 in the final layout | r18 | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.095 mm2 in the final layout | r18 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r18 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.15 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r18 | met |
+| full scan with clock gating | full | 5,870 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r18 | met |
+| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r18 | met |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 554 registers reached in one period, no exception, worst +0.647 ns | make stall-check, r18 | met |
+| region density (design review R9) | 60 % | north band 59.7 %, south band 58.9 % | make density-check, r18 | met |
+| mutants caught | as locked | mutants check passes: 30 of 30, and 19 of 20 control mutants (one survivor, runs/own-checks.rst) | r18 sign-off and CI | met |
+| line and branch coverage over all runs | 90 % | 99.4 % lines (613 of 617), 99.3 % branches (298 of 300), no exclusions | r18 sign-off and CI | met |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r18 | built from the signed-off layout |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; record not applicable, since the run wrote runs/signoff.csv | r18 sign-off, commit e6bd94e | met |
 
 ## Status
 
-Run r17 (runs/r17-signoff.rst), one `make signoff` from a clean checkout of
-commit 74ae9e5, gave SIGNOFF FAIL on electrical alone. Setup and hold meet
-in every mode and corner (+0.062 ns setup at the slow corner), DRC and LVS
-pass, and every project check passes. One pin misses its slew limit at all
-three corners: bank 2's macro input `A_BIST_REN`, driven by an
-`sg13g2_buf_16` in the west strip through 1,816 um of wire. The block is not
-signed off. The open item is listed in signoff/pending with its figures.
+Run r18 (runs/r18-signoff.rst), one `make signoff` from a clean checkout of
+commit e6bd94e, gave SIGNOFF PASS, and every project check passed on its
+layout: scan shift, four-state reset, floorplan and layer targets, region
+density, stall and view check. Setup meets at +0.062 ns at the slow corner
+and hold at +0.049 ns at the fast corner, with no slew, capacitance or
+fanout miss, and DRC and LVS pass. signoff/pending is empty.
 
-The ECO stage had no rule for a load whose driver is already the largest
-buffer, so its last three rounds changed nothing. Commit 8e5422f gives such
-a load a buffer beside itself and stops the rounds after one that changes
-no net. On a copy of run r17's database one more round with that rule
-removed the miss, and the copy's sign-off then found no design item failing
-(runs/r17-signoff.rst). That is a copy, not a clean run.
+Run r17 had missed one slew limit, at bank 2's macro input `A_BIST_REN`,
+which an `sg13g2_buf_16` in the west strip drove through 1,816 um of wire.
+The ECO stage now gives a load behind the largest buffer a buffer beside
+itself, and stops after a round that changes no net (commits 8e5422f and
+68de731). In run r18 that rule placed one `sg13g2_buf_8` beside the pin in
+the second round.
 
 Setup at the slow corner came down over the runs from -0.945 ns (r6) and
 -0.810 ns (r7) to -0.587 ns (r8), -0.101 ns (r11), -0.271 ns (r13),
--0.250 ns (r14) and +0.062 ns (r17). Run r8 closed the clock slew, port
+-0.250 ns (r14) and +0.062 ns (r17 and r18). Run r8 closed the clock slew, port
 skew, slew and most capacitance items of run r7 by balancing the clock
 regions and placing the registers that talk to macro pins beside them. Run
 r11 closed the rest by an ECO that reads the sign-off's own parasitics
