@@ -11,8 +11,12 @@ doc/interface.rst and the design in doc/specification.rst.
 
 Every figure below comes from run r11 (runs/r11-signoff.rst), one ``make
 signoff`` from a clean checkout of commit 0656199, and from the views that
-this run wrote, unless its table says otherwise. Run r11 is not signed off
-(README.md).
+this run wrote, unless its table says otherwise. Run r11 is not signed off.
+Run r18 (runs/r18-signoff.rst, commit e6bd94e) is signed off, with the same
+outline, pins, grid and constraints. Its views were written by the same
+``make views`` and pass ``make view-check``, but the tables below have not
+been read again from them, so take power, drop, insertion delay, margins
+and chain lengths from run r18's own views and reports.
 
 
 Outline and pins
@@ -577,6 +581,7 @@ What was not checked
 
 * Run r11 misses setup by 0.101 ns at the slow corner on 9 internal
   endpoints (runs/r11-signoff.rst). The views are written from that layout.
+  Run r18 meets it (+0.062 ns), and its figures are not yet in this guide.
 * ``make view-check`` compares the models with the netlist at the
   constraints' output load of 10 fF only. With more load the models give too
   short a clock-to-output delay where the wire from the output buffer to the

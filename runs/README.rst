@@ -517,5 +517,8 @@ row. Run r15 was stopped in its clock-tree stage and run r16 in its
 clock-tree stage, since trial t15 showed that their jog patches left new
 DRC markers (t15-jog-patches.rst).
 
+Releases: release-1.0.rst (run r11, not signed off) and release-1.1.rst
+(run r18, signed off).
+
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).

@@ -96,8 +96,9 @@ Release bars
 ------------
 
 After the run, ``signoff run signoff/ofe.toml -D work=build/flow --release
---out build/signoff/release`` was started on the same build; its result is
-in runs/release-1.1.rst.
+--out build/signoff/release`` ran on the same build from 14:52 to 15:07 and
+gave SIGNOFF PASS with 30 checks passed, the record check 18 of 18
+(runs/release-1.1.rst).
 
 Probe: the stricter antenna deck
 --------------------------------

@@ -95,21 +95,20 @@ output on a failing path with over 0.75 ns of extracted slew harder, since
 the flow's repair times nets from placement estimates, and closed run r14's
 M2.b notch with the jog patch stage (runs/t15-jog-patches.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run r11, built from commit 0656199
-(runs/release-1.0.rst). `signoff run signoff/ofe.toml --release` on that
-build gave SIGNOFF FAIL: 29 checks passed and slack failed, with setup at
-the slow corner 0.101 ns short on 9 endpoints. **The block is not signed
-off.** The hand-off views are GDS, an abstract LEF, Liberty at the slow and
-fast corners, the netlist, SPEF at the typical, slow and fast corners and
-the SDC of modes func and shift. `make signoff` writes them with `make
-views` into build/flow/views, and `make view-check` reads them back; none is
-committed, so build them from a checkout of 0656199. Still open: the setup
-miss (signoff/pending), and antennas inside the SRAM macros that a stricter
-deck than the kit's flags at their input pins (runs/r11-signoff.rst). Run
-r17's layout meets timing but misses one slew limit, and it has not been
-released.
+Release 1.1 is the layout of run r18, built from commit e6bd94e
+(runs/release-1.1.rst). `signoff run signoff/ofe.toml --release` on that
+build gave SIGNOFF PASS with 30 checks passed. The hand-off views are GDS,
+an abstract LEF, Liberty at the slow and fast corners, the netlist, SPEF at
+the typical, slow and fast corners and the SDC of modes func and shift.
+`make signoff` writes them with `make views` into build/flow/views, and
+`make view-check` reads them back. None is committed, so build them from a
+checkout of e6bd94e. Still open outside the sign-off: antennas inside the
+SRAM macros that a stricter deck than the kit's flags at their input pins,
+and one surviving control mutant (runs/release-1.1.rst). The tables of
+doc/integration.rst still give run r11's figures. Release 1.0 (run r11,
+runs/release-1.0.rst) missed setup by 0.101 ns and is replaced.
 
 ## Design notes
 
