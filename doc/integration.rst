@@ -596,7 +596,7 @@ What was not checked
 * Antennas inside the SRAM macros are open. The sign-off's antenna check
   passes, but a stricter copy of the kit's antenna deck, which does not count
   a driver that only a higher metal joins, flags gates inside the macros at
-  their input pins. On run r17's GDS it found 58 gate polygons there, with
+  their input pins. On run r18's GDS it found 52 gate polygons there, with
   cumulative ratios up to 248 against 200 (runs/r18-signoff.rst). The
   macros' abstracts do carry an antenna gate area on every input, which the
   flow's antenna repair reads, and by its rule these nets pass. A diode

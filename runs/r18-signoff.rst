@@ -109,12 +109,16 @@ higher metal joins (runs/r11-signoff.rst) was run by KLayout on run r17's
 and not committed. It flagged 66 gate polygons. 58 lie inside the eight SRAM
 macros at their input pins (bank 5 and bank 7 ``A_BIST_ADDR[3]`` up to 248,
 bank 0 ``A_ADDR[6]`` 236, bank 4 ``A_ADDR[6]`` 222, the rest from 201 to
-219). 8 lie in the logic at four scan flops (``u_window/u_scrubber/
-exclude[28]``, bank 5's ``scrub_decide_enable``, bank 7's ``capture[60]``
-and the divider's ``divisor[28]``), with cumulative ratios of 200.4 to
-202.3. The same probe on run r14's GDS had found 56, with the same three of
-these flops and ratios. The pin names come from the nearest macro input and
-were not traced through the macro.
+219). 8 lie in the logic at four scan flops (the scrubber's ``exclude[28]``,
+bank 5's ``scrub_decide_enable``, bank 7's ``capture[60]`` and the divider's
+``divisor[28]``), with cumulative ratios of 200.4 to 202.3. The same probe
+on run r14's GDS had found 56, with the same three of these flops and
+ratios. On run r18's own 6_final.gds (14:53 to 15:13, two threads) it
+flagged 60 gate polygons: 52 inside the macros, again up to 248 at
+``A_BIST_ADDR[3]`` of banks 5 and 7, and the same 8 in the logic. Bank 2
+dropped from 14 to 8; which nets made the difference was not traced. The pin
+names come from the nearest macro input and were not traced through the
+macro.
 
 The records of runs r11 and r14 said that the macros' LEF carries no antenna
 gate area. That is wrong: each of the macro's 284 input pins has an

@@ -48,7 +48,7 @@ What is open
 ------------
 
 * Antennas inside the SRAM macros under a stricter deck than the kit's: on
-  run r17's GDS, 58 gate polygons at macro input pins with ratios up to 248
+  run r18's GDS, 52 gate polygons at macro input pins with ratios up to 248
   against 200, and 8 in the logic at four scan flops up to 202. The
   sign-off's antenna check, the flow's repair and the kit's deck pass them
   (runs/r18-signoff.rst).
