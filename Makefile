@@ -44,7 +44,6 @@ ci: test
 # target fails on any of them.
 SIGNOFF_OUT = build/signoff/ofe
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 OWN_CHECKS = scan_shift xcheck final-check density-check stall-check view-check
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv in place of comparing them
 SIGNOFF_ARGS ?=
@@ -75,9 +74,10 @@ final-check:
 density-check:
 	CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -no_init scripts/check_density.tcl
 
-# Stall timing from the hazard decision, on the final layout
-stall-check:
-	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) openroad -exit -no_splash -no_init scripts/check_stall.tcl
+# Stall timing from the hazard decision, on the final layout with the slow corner's hand-off parasitics
+STALL_SPEF = $(VIEWS_DIR)/ofe_slow.spef
+stall-check: $(STALL_SPEF)
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(STALL_SPEF) openroad -exit -no_splash -no_init scripts/check_stall.tcl
 
 # Hand-off views read back as the chip reads them
 # The outline is the die frozen at RTL freeze (doc/specification.rst, Floorplan).

@@ -10,8 +10,7 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Mode
-# Hold the scan enable high, so that every scan flop shifts and every clock gate is open through SCE.
-set_case_analysis 1 [get_ports scan_en]
+# Leave the scan enable free, so that its change between shift and capture is timed to every scan enable and SCE pin.
 # Hold the test mode high, so that the reset synchronizers are bypassed and every SRAM enable is forced low.
 set_case_analysis 1 [get_ports test_mode]
 

@@ -147,7 +147,9 @@ module ofe_hazard
   logic [15:0] in_elapsed;
   logic [15:0] hz_elapsed;
   logic [1:0]  in_advance;
+  logic [1:0]  hz_measure;
   logic [1:0]  hz_advance;
+  logic [15:0] advance_len;
   logic        tag_ok;
   logic        credit_ok;
   logic [4:0]  credit;
@@ -156,36 +158,25 @@ module ofe_hazard
     slice_len_local <= slice_len;
   end
 
+  // Count the slices that an elapsed time spans, up to two
+  function automatic logic [1:0] slices(input logic [15:0] elapsed, input logic [15:0] length);
+    if ({1'b0, elapsed} >= {length, 1'b0}) begin
+      return 2'd2;
+    end else if (elapsed >= length) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
   // Measure the slice advance a cycle ahead of the issue decision
   // IN accepts only when HZ will be empty, so the event is measured in IN against the tracker as it will stand when it
   // issues. An event waiting in HZ is measured again every cycle, which keeps the advance current if the slice length
-  // is written while it waits.
+  // is written while it waits. The length goes into a register beside the advance, and the issue moves the slice start
+  // by that length, so that an event uses one length even when the core's copy changes at the edge before its issue.
   assign in_elapsed = in_ts - slice_start;
   assign hz_elapsed = hz_ts - slice_start;
-
-  always_comb begin
-    if (!tracker_valid) begin
-      in_advance = 2'd0;
-    end else if ({1'b0, in_elapsed} >= {slice_len_local, 1'b0}) begin
-      in_advance = 2'd2;
-    end else if (in_elapsed >= slice_len_local) begin
-      in_advance = 2'd1;
-    end else begin
-      in_advance = 2'd0;
-    end
-  end
-
-  always_comb begin
-    if (!tracker_valid) begin
-      hz_advance = 2'd0;
-    end else if ({1'b0, hz_elapsed} >= {slice_len_local, 1'b0}) begin
-      hz_advance = 2'd2;
-    end else if (hz_elapsed >= slice_len_local) begin
-      hz_advance = 2'd1;
-    end else begin
-      hz_advance = 2'd0;
-    end
-  end
+  assign in_advance = tracker_valid ? slices(in_elapsed, slice_len_local) : 2'd0;
+  assign hz_measure = tracker_valid ? slices(hz_elapsed, slice_len_local) : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,11 +184,16 @@ module ofe_hazard
     end else if (move) begin
       advance <= in_advance;
     end else begin
-      advance <= hz_advance;
+      advance <= hz_measure;
     end
   end
 
+  always_ff @(posedge clk) begin
+    advance_len <= slice_len_local;
+  end
+
   // Check that every issue uses the advance of its own event against the tracker as it stands
+  assign hz_advance = tracker_valid ? slices(hz_elapsed, advance_len) : 2'd0;
   assert property (@(posedge clk) disable iff (!rst_n) slot_start |-> (advance == hz_advance));
 
   // Issue rule
@@ -220,7 +216,7 @@ module ofe_hazard
       if (!tracker_valid || advance == 2'd2) begin
         slice_start <= hz_ts;
       end else if (advance == 2'd1) begin
-        slice_start <= slice_start + slice_len_local;
+        slice_start <= slice_start + advance_len;
       end
     end
   end

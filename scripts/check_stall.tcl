@@ -62,6 +62,15 @@ if {$tree_built} {
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     puts "check_stall: parasitics from $::env(CHECK_SPEF)"
+    # Print the capacitance unit, which carries the corner's scale in the hand-off files
+    set channel [open $::env(CHECK_SPEF)]
+    while {[gets $channel line] >= 0} {
+        if {[string match {\*C_UNIT*} $line]} {
+            puts "check_stall: capacitance unit $line"
+            break
+        }
+    }
+    close $channel
     read_spef $::env(CHECK_SPEF)
 } else {
     puts "check_stall: parasitics estimated from placement"
