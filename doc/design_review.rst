@@ -191,10 +191,10 @@ goals are those of nine lanes (R10).
      - high
      - Fixed by the advance clamp and the tag window hold. The slice tracker
        clamps the advance to 2, and an event whose advance would take
-       done_age above 14 waits in HZ until a pass ends. The hold lasts at
-       most one pass with the window idle, 1,354 cycles as measured and
-       about 1,800 when every word needs a write. With nine lanes every bank has two
-       free cycles in each slot.
+       done_age above 14 waits in HZ until a pass ends. The hold lasts up to
+       the rest of the running pass and one whole pass, about 3,600 cycles
+       with the window idle and about 4,500 when every word needs a write.
+       With nine lanes every bank has two free cycles in each slot.
      - aging (slices advanced quickly with a tag window hold, gaps of one and
        two slices in one step, zero slice length), workload (sustained trace
        with bank 0 centres). Model unit test test_slice_advance_rules.

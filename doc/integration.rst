@@ -287,8 +287,10 @@ reset.
        the FIFO are lost.
      - Not affected. Events issued once the defaults apply use them.
    * - AXI port
-     - Works. STATUS reads 0x00000005 and DROPS 0 once the reset has passed
-       two flops. A CLEAR write completes.
+     - Works. STATUS.BIST, STATUS.IDLE and DROPS take their reset values at
+       the first clk edge after rst_n falls and STATUS.SWEEP at the third,
+       so STATUS reads 0x00000005 and DROPS 0 from then on. A CLEAR write
+       completes.
      - Every ready and valid output falls at once. A transfer in progress
        gets no response.
    * - Registers
@@ -296,8 +298,8 @@ reset.
      - SLICE_LEN, THRESHOLD and the clear request return to their defaults at
        the third s_axi_aclk edge.
    * - BIST port
-     - bist_ready falls at once. A bist_en that is high at release is a new
-       request.
+     - bist_ready falls at once, and bist_dout reads 0 from the moment
+       rst_n falls. A bist_en that is high at release is a new request.
      - Not affected.
    * - Array
      - Swept to zero after release, 512 cycles, and evt_ready rises only

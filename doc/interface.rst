@@ -20,6 +20,11 @@ throughout:
   a + 2 unless the event is held in the hazard stage (HZ).
 * W is the s_axi_aclk edge at which an AXI write is accepted.
 
+Cycle figures are those of nine product lanes (LANES = 9 in ofe_pkg), the
+block as delivered. With LANES = 15 (SLOT_CYCLES = 3), evt_ready rises at
+a + 2, flow_valid at i + 25 and the record can be transferred at a + 28, and
+THRESHOLD is new for W <= i + 13.
+
 
 Ports
 =====
@@ -409,7 +414,8 @@ for any time, and no record is lost.
 
 With the record FIFO empty, flow_valid rises at i + 27 and the record can be
 transferred at i + 28. Without a hold in HZ this is a + 30, against the limit
-of 32 cycles.
+of 32 cycles. While the FIFO holds another record, flow_valid stays high after
+a transfer and the next record is presented at once.
 
 A record is owed from the edge at which its event issues until the edge after
 its transfer. An event issues only while fewer than 16 records are owed,
@@ -551,7 +557,7 @@ both registers as a write at the third s_axi_aclk edge after s_axi_aresetn
 falls would.
 
 SLICE_LEN = 0 makes every event start a new slice, so all windows read zero
-and all records are flagged. Slices that last fewer than about 240 clk cycles
+and all records are flagged. Slices that last fewer than about 320 clk cycles
 of event arrival slow the rate through the tag window but change no record
 (see the specification, section Pass time and minimum slice length).
 
@@ -573,7 +579,8 @@ channels are independent.
    * - Write accepted, register written (W)
      - the next edge, when both readies fall again
    * - s_axi_bvalid rises
-     - W for an ordinary write, and the edge after W for a CLEAR write
+     - W for an ordinary write, and the edge after W for a CLEAR write. A
+       CTRL write that requests no clear is an ordinary write.
    * - s_axi_arready rises
      - the first edge at which s_axi_arvalid is high and s_axi_rvalid is low
    * - Read accepted
@@ -599,7 +606,8 @@ Clear
 A CLEAR write zeroes the array, restarts the slice tracker and zeroes DROPS.
 The engine first lets the accepted events finish their window stages, so
 their records are computed on the old array and delivered normally. Edge d
-below is the clk edge at which IN, HZ and the window stages are found empty.
+below is the first edge from W + 2 at which IN and HZ are empty and at least
+four edges have passed since the last issue (i + 4).
 
 .. list-table:: Clear timeline
    :header-rows: 1
@@ -653,7 +661,8 @@ bist_ready is high.
        events issue, finish their window stages and deliver their records as
        usual.
    * - d (at least b + 1)
-     - IN, HZ and the window stages are found empty.
+     - The first edge from b + 1 at which IN and HZ are empty and at least
+       four edges have passed since the last issue (i + 4).
    * - d + 2
      - The macros switch to their BIST pins, after a quiet cycle.
    * - d + 3
@@ -707,7 +716,7 @@ A command can be presented at every edge, so reads pipeline at one per cycle.
 bist_dout loads at every edge from d + 3 to f + 2 and holds its value at other
 times. It shows the data of a read sampled at e in the cycle after e + 3,
 including a read sampled at f - 1, whose data then stays on bist_dout until
-the next BIST session. A core reset sets bist_dout to 0.
+the next BIST session. bist_dout reads 0 from the moment rst_n falls.
 
 Changes of bist_en
 ------------------
@@ -745,7 +754,9 @@ Scan and test
 
 scan_en is the shift enable. test_mode must be 1 for the whole of a scan test
 and 0 in functional mode. It connects the raw resets to every flop and holds
-every macro enable low, so shifting never writes the array.
+every macro enable low, so shifting never writes the array. In test mode u, v
+and flag of a record are undefined, and ts, x, y and the order of records are
+kept.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -812,7 +823,8 @@ edges.
        defaults at the third s_axi_aclk edge after the fall, never between
        edges.
    * - BIST port
-     - bist_ready falls at once and commands are ignored. bist_dout reads 0.
+     - bist_ready falls at once and commands are ignored. bist_dout reads 0
+       from the moment rst_n falls.
      - Not affected.
    * - Array
      - Swept to zero after the release. Slice tracker and scrubber restart.
@@ -871,6 +883,11 @@ Where requests meet
        write response returns normally.
    * - CLEAR while a clear drains
      - Both are served by one sweep.
+   * - CLEAR latched between d and the start of the sweep
+     - It is served by that sweep.
+   * - CLEAR latched, or bist_en first sampled high, at the last edge of a
+       sweep (d + 514, where evt_ready would rise)
+     - It counts as during the sweep.
    * - CLEAR while flow_ready holds the output full
      - The write response returns. The sweep waits until the accepted events
        have issued, which needs FIFO credit, and SWEEP stays 1 until the

@@ -45,6 +45,9 @@ high, and the goals are then five cycles an event on a conflict-free trace
      - 5
      - 8
 
+The clustered trace has SLICE_LEN = 400 and sends 900 events on one cell and
+its eight neighbours, then 300 on the four lanes of one word, one tick apart.
+
 The ports and registers are specified in doc/interface.rst, and the design
 review is kept in doc/design_review.rst. Figures marked as planned in this
 document are estimates that the later stages of the flow replace.
@@ -596,20 +599,15 @@ nonzero count is formed after the register, because the macro's read leaves
 too little of the cycle to reduce the counts before it. A lane is stale when it holds a count and its tag is neither T nor
 T-1, where T is the tag of the most recently issued event. The bank registers
 its stale lanes in the cycle after the capture, so that the scrub decision
-starts from a register beside the bank: in run r11 the reduction, the wire to
+starts from a register beside the bank, because the reduction, the wire to
 the scrubber in the west strip and the wire back to the bank's address
-register made the only setup miss left (-0.101 ns at the slow corner). Tags
+register do not fit in one cycle at the slow corner. Tags
 only advance, so a lane that is stale at the decision is still stale at the
 write, and one that turns stale in between is left to the next pass. In the
 next free cycle of the bank after the decision, the scrubber writes zero under
-a mask of the stale lanes and moves its pointer on. The decision costs one
-cycle per word, and the pass takes longer: in the bench's aging and random
-runs, whose slices are short, the tag window holds events for 84,459 and
-13,507 cycles against 63,016 and 8,930 with the decision in the write cycle
-(make bench on the RTL); the workload and clustered runs do not stall either
-way. A word with no stale lane is not
-written, and its free cycle goes to the read of the next word. This cut the
-scrub writes about 190-fold and shortens the pass. A pass ends when all eight
+a mask of the stale lanes and moves its pointer on. A word with no stale
+lane is not written, and its write cycle carries the read of the next word.
+A pass ends when all eight
 banks have done words 0 to 449, and the next pass starts at once.
 
 The scrubber keeps working while IN and HZ drain for a clear or a BIST
@@ -661,10 +659,10 @@ current T, which is P + done_age. With done_age at most 14 these are at most
 Pass time and minimum slice length
 ----------------------------------
 
-A word with no stale lane takes three cycles of the scrubber (read, capture,
-read of the next word), and a word that is written takes four, with a second
-free cycle for the write. A pass over the 450 words of every bank was
-measured in a directed simulation of the RTL:
+A word with no stale lane takes four cycles of the scrubber (read, capture,
+decision, and the write cycle that carries the read of the next word), and a
+word that is written takes five. A pass over the 450 words of every bank was
+measured on the RTL:
 
 .. list-table:: Scrub pass time, measured
    :header-rows: 1
@@ -673,27 +671,38 @@ measured in a directed simulation of the RTL:
    * - Traffic
      - Cycles per pass
    * - No event (window idle)
-     - 1,354
-   * - Full rate, 15 lanes
-     - about 1,552
-   * - Full rate, 9 lanes
-     - 1,665
+     - 1,802 to 1,813
+   * - Full rate, nine lanes (workload and clustered traces)
+     - 2,250
+   * - Full rate, fifteen lanes
+     - about 2,350
 
 done_age is largest just before a pass ends, when it spans that pass and the
 one before it. No event is held as long as the tag advances by at most 14
 over two passes. At the full rate of nine lanes two passes take
-2 x 1,665 = 3,330 cycles, so a slice must last at least 3,330 / 14, about 240
-cycles of arrival (2.1 us). A pass in which many words hold stale lanes takes
-longer, so this figure is a guide and not a bound.
+2 x 2,250 = 4,500 cycles, so a slice must last at least 4,500 / 14, about 320
+cycles of arrival (2.8 us). Holds were seen with slices of 240 and 300 cycles
+of arrival, and none with 400. A pass in which many words hold stale lanes
+takes longer, so this figure is a guide and not a bound.
 
 With shorter slices, or when a burst of events advances the timestamps
 faster than the scrubber works (a backlog released upstream), rule d holds
-events until a pass ends. During the hold no slot runs and every bank is free
-in every cycle, so the hold lasts at most one pass with the window idle:
-1,354 cycles as measured, and about 450 x 4 = 1,800 cycles when every word
-needs a write. The rate drops but no record changes. Every bank has at least
-two free cycles in each slot, so a trace whose centres keep one bank busy
-cannot stop a pass.
+events until a pass ends. When the advances that fill the window all fall
+inside the running pass, done_age is still 14 after that pass ends, so the
+held event waits for the end of the next pass too. Rule d therefore holds an
+event for up to the rest of the running pass and one whole pass, which is
+about 3,600 cycles with the window idle and about 2 x 450 x 5 = 4,500 cycles
+when every word needs a write. For example, after a clear with SLICE_LEN = 10,
+40 in-range events 25 ticks apart with evt_valid held advance two slices each.
+The first seven issue without a hold, every later one is held for 3,571 to
+3,580 cycles (3,598 with fifteen lanes), and releases come every second pass,
+about 3,615 cycles apart. The rate drops but no record changes.
+
+With nine lanes every bank has at least two free cycles in each slot, so a
+trace whose centres keep one bank busy cannot stop a pass. With fifteen lanes
+the centre bank has no free cycle in a slot, so such a trace stops the pass
+until rule d holds an event. A pass of 8,209 cycles was seen on a clustered
+trace with fifteen lanes.
 
 
 Clear
@@ -782,7 +791,10 @@ Each reset is asserted asynchronously and has two wrappers in each domain:
   clear. Both assertion and release then happen on a clock edge. It drives
   the synchronous reset of the flops that the other domain reads, which are
   SLICE_LEN, THRESHOLD and the clear request in the AXI domain, and the clear
-  acknowledge, the STATUS sources and DROPS in the core domain.
+  acknowledge, the STATUS sources and DROPS in the core domain. STATUS.BIST,
+  STATUS.IDLE and DROPS still take their reset values at the first clk edge
+  after rst_n falls, because they follow state that the asynchronous reset
+  clears at once. STATUS.SWEEP takes its reset value at the third edge.
 
 A reset that changed a crossing flop between clock edges could be caught by
 the other domain inside its setup window. The crossing flops therefore take
