@@ -10,7 +10,8 @@ from a second review of the plan after those fixes, on its scrubber, stall
 and reset rules. R16 records the change to the pipeline that followed, with
 the case that it answers and the case that it must cover. R17 records the
 change to the scrubber rule made while the RTL was written, with the case
-that caused it.
+that caused it. R18 is a fault found in the RTL after release 1.1, with its
+failing case and the bench phase that now covers it.
 
 A high severity means a wrong or lost record, or a hang. Medium means a
 missed target or a margin that sign-off would fail, and low an error that the
@@ -249,3 +250,20 @@ goals are those of nine lanes (R10).
      - workload (cycles_per_event, 5 measured), scrub (one word hit again
        and again with slices advancing), aging (slices advanced quickly, tag
        window hold), random.
+   * - R18
+     - An event can take its slice advance with one SLICE_LEN and move its
+       slice start by another.
+     - SLICE_LEN = 1000 after a clear, and the 5x5 neighbourhood of cell
+       (xc, yc) painted at ts = 0. SLICE_LEN = 300 is accepted at W, and the
+       event at (xc + 1, yc), ts = 1200, is transferred at W and issues at
+       W + 2. It advances one slice by the old length while its slice start
+       moves by the new one, to 300. The event at (xc, yc), ts = 1350, then
+       advances two slices, reads a zero window and is flagged. The hazard
+       unit's assertion fails at the first issue.
+     - high
+     - Fixed. The length is registered beside the advance, and the issue
+       moves the slice start by that register. An event transferred at or
+       before W uses the old length for both.
+     - reset_axi, phase "SLICE_LEN written around an issue" (the new value
+       reaches the core at each edge from i - 4 to i, with lengths 1000 to
+       300 and 300 to 1000). The hazard unit's assertion.

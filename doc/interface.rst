@@ -298,7 +298,7 @@ port is timed against its own clock at the boundary.
      - s_axi_aclk
    * - scan_en, test_mode
      - north
-     - 2.175 ns against clk and 4.35 ns against s_axi_aclk
+     - held at 0 (scan_en has 10 ns in mode shift)
      -
      - both
    * - rst_n, s_axi_aresetn
@@ -309,8 +309,9 @@ port is timed against its own clock at the boundary.
 
 clk, rst_n, s_axi_aclk and s_axi_aresetn enter on the north edge above the
 east strip. In functional mode scan_en and test_mode must be held at 0. In
-scan shift both clocks run at 40 ns, scan_en and test_mode are held at 1, and
-every port has 10 ns (25 %) for input and output delay.
+scan shift both clocks run at 40 ns and test_mode is held at 1. scan_en
+changes between shift and capture, and it and every other port have 10 ns
+(25 %) for input and output delay against both clocks.
 
 
 Event stream
@@ -532,24 +533,22 @@ W. Which value an event uses depends on its issue edge i.
 
 .. list-table:: Value used by an event
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 20 40 40
 
    * - Register
      - Old value
      - New value
-     - Otherwise
    * - SLICE_LEN
-     - W >= i - 1, that is an event transferred before W when it is not
-       held
+     - W >= i - 2, that is an event transferred at or before W when it is
+       not held
      - W <= i - 3, that is an event transferred after W when it is not held
-     - W = i - 2 (an event transferred at W when it is not held). The slice
-       advance is taken with the old length and a one-slice advance moves
-       the slice start by the new length.
    * - THRESHOLD
      - W >= i + 16
      - W <= i + 15, that is every event transferred at W - 17 or later when
        it is not held
-     -
+
+An event uses one SLICE_LEN for its slice advance and for its new slice
+start.
 
 s_axi_bvalid of an ordinary write rises at W, so every event transferred
 after you see the write response uses the new SLICE_LEN. An AXI reset sets
@@ -864,8 +863,7 @@ Where requests meet
      - The read returns the value before the write. The write takes effect.
    * - SLICE_LEN or THRESHOLD written while events are in flight
      - Each event uses the old or the new value by its issue edge, as given
-       in When a new value takes effect. The event that issues two clk edges
-       after W mixes the two slice lengths.
+       in When a new value takes effect.
    * - DROPS or STATUS read while the core updates it
      - The read returns the value just before the accepting edge. An
        out-of-range event transferred at a is included in a read accepted at

@@ -393,16 +393,11 @@ start a new slice (k = 2). All windows then read zero, all records are
 flagged, and the tag window of the hazard unit (rule d) holds events often,
 because each event advances the tag by two.
 
-The advance k is registered one edge ahead of the issue, from the L of that
-edge, while the update uses the L of the issue edge. A SLICE_LEN write whose
-new value reaches the clk domain at exactly that edge therefore gives one
-event the advance of the old length and, for k = 1, a slice start moved by
-the new length (see the interface description, section When a new value takes effect).
-The slices after it follow from that start. The RTL's assertion that the
-registered advance equals the advance at the issue fails in that case, and
-no bench run writes SLICE_LEN at that edge. Write SLICE_LEN while no event
-is in flight, or follow it with a clear, if every slice must follow one
-length.
+The advance k is registered one edge ahead of the issue together with the L
+it was measured with, and the update adds that registered L. Every event
+therefore uses one L for its advance and its new slice start, and a
+SLICE_LEN write takes effect between two events (see the interface
+description, section When a new value takes effect).
 
 The reference model counts slices without bound (the sum of k). In it an entry
 written in slice s reads as stored in slice s, shifted in slice s+1 and zero

@@ -18,7 +18,8 @@ CASE_DIR = os.path.join(ROOT, "tests", "cases")
 # Beyond the E, W, R, C, Z, B, G and M lines, W may carry a strobe and a response
 # code and R a response code. M lines steer the bench: ready and valid patterns,
 # figure start and stop, drain, status, clear_in_reset, axi_reset, axi_settled,
-# rw_same, test_mode, and the BIST session lines bist_wr, bist_rd and bist_done.
+# rw_same, slice_race, test_mode, and the BIST session lines bist_wr, bist_rd and
+# bist_done.
 class Case:
     def __init__(self, name, seed):
         self.name = name
@@ -66,6 +67,19 @@ class Case:
     def clear(self):
         self.engine.clear()
         self.lines.append("C")
+
+    # The bench transfers the event DELTA clk edges after the edge that accepts the write. An event transferred
+    # after that edge uses the new length, and one transferred at or before it the old.
+    def slice_race(self, delta, length, x, y, pol, ts):
+        self.drain()
+        self.marker("slice_race %d %02x %08x" % (delta, m.ADDR_SLICE_LEN, length))
+        if delta >= 1:
+            self.engine.write(m.ADDR_SLICE_LEN, length)
+            rec = self.event(x, y, pol, ts)
+        else:
+            rec = self.event(x, y, pol, ts)
+            self.engine.write(m.ADDR_SLICE_LEN, length)
+        return rec
 
     def core_reset(self):
         self.engine.core_reset()
@@ -353,9 +367,35 @@ def reset_axi():
     ts = random_cluster_events(case, 150, 40, 40, 6, ts, 9)
     case.write(m.ADDR_THRESHOLD, 0)
     ts = random_cluster_events(case, 100, 70, 20, 6, ts, 9)
+    case.phase("SLICE_LEN written around an issue")
+    case.comment("the new length reaches the core 4 to 0 clk edges before the timed event issues")
+    for pair, (old, new, first_ts, second_ts) in enumerate(((1000, 300, 1200, 1350), (300, 1000, 450, 600))):
+        for delta in range(-1, 4):
+            slice_race(case, old, new, first_ts, second_ts, delta, 30 + 20 * (delta + 1), 20 + 40 * pair)
+    case.read(m.ADDR_SLICE_LEN)
     case.drain()
     case.read(m.ADDR_STATUS)
     return case
+
+
+# Paint a window in one slice, then time the write of the new length against the next event
+def slice_race(case, old, new, first_ts, second_ts, delta, xc, yc):
+    case.write(m.ADDR_SLICE_LEN, old)
+    case.clear()
+    counts = [[case.rng.randrange(-2, 3) for _ in range(5)] for _ in range(5)]
+    build_window(case, counts, xc, yc, 0)
+
+    # Check that the two lengths give the timed event different records
+    first = m.pack_event(xc + 1, yc, 1, first_ts)
+    outcomes = []
+    for length in (old, new):
+        trial = copy.deepcopy(case.engine)
+        trial.slice_len = length
+        outcomes.append(trial.event(first))
+    assert outcomes[0] != outcomes[1], (old, new, delta)
+
+    case.slice_race(delta, new, xc + 1, yc, 1, first_ts)
+    case.event(xc, yc, 1, second_ts)
 
 
 def axi_clear():

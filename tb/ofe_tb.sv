@@ -9,6 +9,7 @@ module ofe_tb;
   localparam int CORE_RESET_CYCLES = 6;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int TEST_MODE_AXI_LIMIT = 16;
+  localparam int PLANNED_WRITE_LIMIT = 8;
   localparam int STALL_LIMIT = 40000;
   localparam int CYCLE_LIMIT = 900000;
 
@@ -147,6 +148,12 @@ module ofe_tb;
   // AXI side
   bit axi_busy = 1'b0;
   bit axi_reset_running = 1'b0;
+
+  // Write timed against the next event
+  bit race_armed = 1'b0;
+  int race_delta = 0;
+  logic [7:0] race_addr = '0;
+  logic [31:0] race_data = '0;
 
   // BIST read checks
   int unsigned bist_due [$];
@@ -546,6 +553,43 @@ module ofe_tb;
     end
   endtask
 
+  // Write with AW and W presented together from a drive point, checked against its planned acceptance edge
+  task automatic axi_write_planned(input logic [7:0] addr, input logic [31:0] data, input int unsigned planned_edge);
+    logic [1:0] resp;
+    int unsigned resp_edge;
+    int unsigned accept_edge;
+    bit accepted;
+    int waits;
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    accepted = 1'b0;
+    waits = 0;
+    while (!accepted && waits < PLANNED_WRITE_LIMIT) begin
+      axi_sample_point();
+      accepted = s_axi_awready;
+      accept_edge = cycle + 1;
+      if (s_axi_bvalid) fail("write response before the write was accepted");
+      axi_drive_point();
+      waits++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_awaddr = 8'($urandom());
+    s_axi_wdata = $urandom();
+    if (!accepted) begin
+      fail($sformatf("write %02h: awready stayed low for %0d s_axi_aclk cycles", addr, waits));
+      return;
+    end
+    if (accept_edge != planned_edge)
+      fail($sformatf("write %02h accepted at edge %0d, planned at %0d", addr, accept_edge, planned_edge));
+    axi_write_response(resp, resp_edge);
+    if (resp !== 2'b00) fail($sformatf("write %02h: response %b, expected 00", addr, resp));
+    last_progress = cycle;
+  endtask
+
   task automatic axi_read_raw(input logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp);
     bit accepted;
     bit done;
@@ -672,6 +716,32 @@ module ofe_tb;
     axi_busy = 1'b0;
     if (read_data !== old_value)
       fail($sformatf("read beside a write returned %08h, expected the old value %08h", read_data, old_value));
+  endtask
+
+  // Event transferred a planned number of clk edges after the edge that accepts a write
+  // AW and W go to an idle slave together at a drive point. awready rises at the next s_axi_aclk edge and the write is
+  // accepted at the one after, four clk edges after the drive point.
+  task automatic write_beside_event(input logic [31:0] event_data, input logic [63:0] record, input bit has_record);
+    int unsigned write_edge;
+    int unsigned event_edge;
+    race_armed = 1'b0;
+    drain();
+    axi_claim();
+    axi_drive_point();
+    write_edge = cycle + 4;
+    event_edge = write_edge + race_delta;
+    $display("slice race at cycle %0d: write %02h = %08h planned at edge %0d, event at edge %0d (delta %0d)", cycle,
+             race_addr, race_data, write_edge, event_edge, race_delta);
+    fork
+      axi_write_planned(race_addr, race_data, write_edge);
+      begin
+        while (cycle + 1 < event_edge) @(negedge clk);
+        send_event(event_data, record, has_record);
+        if (last_any_accept != event_edge)
+          fail($sformatf("timed event transferred at edge %0d, planned at %0d", last_any_accept, event_edge));
+      end
+    join
+    axi_busy = 1'b0;
   endtask
 
   // AXI reset alone, in mid-traffic, with a write in the first cycle after it
@@ -931,6 +1001,11 @@ module ofe_tb;
       test_mode_check(32'(hex(2)));
     end else if (word == "rw_same") begin
       axi_read_write_same(8'(hex(2)), 32'(hex(3)), 32'(hex(4)));
+    end else if (word == "slice_race") begin
+      race_delta = decimal(2);
+      race_addr = 8'(hex(3));
+      race_data = 32'(hex(4));
+      race_armed = 1'b1;
     end else if (word == "bist_wr") begin
       bist_command(1'b1, decimal(2), 9'(hex(3)), hex(4), hex(5));
     end else if (word == "bist_rd") begin
@@ -948,9 +1023,13 @@ module ofe_tb;
     case (tokens[0])
       "E": begin
         logic [31:0] event_data;
+        logic [63:0] record;
+        bit has_record;
         event_data = 32'(hex(1));
-        if (tokens.size() > 2 && tokens[2] == "-") send_event(event_data, '0, 1'b0);
-        else send_event(event_data, hex(2), 1'b1);
+        has_record = !(tokens.size() > 2 && tokens[2] == "-");
+        record = has_record ? hex(2) : '0;
+        if (race_armed) write_beside_event(event_data, record, has_record);
+        else send_event(event_data, record, has_record);
       end
       "W": begin
         logic [3:0] strb;
