@@ -9,7 +9,7 @@ include sim/sim.mk
 include flow/views.mk
 
 .PHONY: all test ci model cases cases-check bench early signoff power-sources final-check density-check stall-check \
-    view-check
+    timing-figures view-check
 
 all: place
 
@@ -78,6 +78,19 @@ density-check:
 STALL_SPEF = $(VIEWS_DIR)/ofe_slow.spef
 stall-check: $(STALL_SPEF)
 	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(STALL_SPEF) openroad -exit -no_splash -no_init scripts/check_stall.tcl
+
+# Clock arrivals, the allowed offset between the clock ports and the scan enable's delay, from the hand-off views
+# Each corner and mode has a session of its own.
+VIEWS_LIBERTY_typ = $(VIEWS_CELLS)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
+timing_figures = FIGURES_CORNER=$(1) FIGURES_MODE=$(3) FIGURES_LIBERTY="$(VIEWS_LIBERTY_$(1))" \
+    FIGURES_NETLIST=$(VIEWS_DIR)/ofe.v FIGURES_SPEF=$(2) FIGURES_SDC=constraints/ofe_$(3).sdc \
+    sta -no_splash -exit -threads 1 scripts/timing_figures.tcl
+timing-figures: $(VIEWS_DIR)/ofe.v $(VIEWS_DIR)/ofe.spef $(VIEWS_DIR)/ofe_slow.spef $(VIEWS_DIR)/ofe_fast.spef
+	$(call timing_figures,slow,$(VIEWS_DIR)/ofe_slow.spef,func)
+	$(call timing_figures,typ,$(VIEWS_DIR)/ofe.spef,func)
+	$(call timing_figures,fast,$(VIEWS_DIR)/ofe_fast.spef,func)
+	$(call timing_figures,slow,$(VIEWS_DIR)/ofe_slow.spef,shift)
+	$(call timing_figures,fast,$(VIEWS_DIR)/ofe_fast.spef,shift)
 
 # Hand-off views read back as the chip reads them
 # The outline is the die frozen at RTL freeze (doc/specification.rst, Floorplan).

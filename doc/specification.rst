@@ -1222,7 +1222,8 @@ and then the project's own checks on the final layout:
      - Standard-cell density of each floorplan region against 60 %.
    * - stall-check
      - The issue decision reaches every register that it holds within one
-       clock period, with no timing exception on those paths.
+       clock period at the slow corner, with the sign-off's slow parasitics
+       and no timing exception on those paths.
    * - view-check
      - Reads the hand-off views back as the chip does: the abstract with the
        kit's technology LEF, pin access in a test floorplan, and at each

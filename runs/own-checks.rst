@@ -151,7 +151,15 @@ the first tree's database. Three bad copies of the functional SDC failed it
 
 They added a two-cycle multicycle path through ``move``, a setup false path
 through ``slot_start``, and a 20 ns maximum delay from the credit counter to
-HZ. The check finds the decision nets by name, so logic that synthesis
+HZ. ``make stall-check`` gives it the final layout and ofe_slow.spef, the
+hand-off parasitics that the sign-off's extraction gives at the slow corner
+(the kit's via resistance, capacitance times 1.12), and the check prints the
+file's capacitance unit. Pointed at a SPEF that does not exist, it stopped
+with exit 1 on run r19's placement::
+
+    Error: check_stall.tcl, 78 couldn't open "/tmp/none.spef": no such file or directory
+
+The check finds the decision nets by name, so logic that synthesis
 duplicates around them would not be traced. It times only the worst path to
 each endpoint and relies on the exception check for the rest.
 
