@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/ofe.toml
 
 include flow/flow.mk
+include flow/notch.mk
 include sim/sim.mk
 include flow/views.mk
 
@@ -48,7 +49,7 @@ OWN_CHECKS = scan_shift xcheck final-check density-check stall-check view-check
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv in place of comparing them
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: notch views
 	set -o pipefail; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -34,6 +34,12 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-flop synchronizers and sampled by the reset pipes"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers and reset pipes, so the raw resets reach every flop; the tester changes them only between shift cycles, and the shift constraints bound them to one 40 ns period with no hold check"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
