@@ -219,13 +219,14 @@ foreach name [dict keys $held] {
 puts "check_stall: [dict size $held] registers reached, by unit: $units"
 
 # Check that every register of IN, HZ, evt_ready and the slice tracker is reached
+# Leave out advance_len, which copies the slice length at every edge beside the advance and is never held.
 set expected_patterns {in_valid* evt_ready* u_hazard/hz_* u_hazard/advance* u_hazard/tracker_valid* \
     u_hazard/slice_start* u_hazard/tag*}
 set expected {}
 set missing {}
 foreach cell [get_cells -quiet $expected_patterns] {
     set name [get_full_name $cell]
-    if {![dict exists $registers $name]} continue
+    if {![dict exists $registers $name] || [string match u_hazard/advance_len* $name]} continue
     lappend expected $name
     if {![dict exists $held $name]} {
         lappend missing $name
