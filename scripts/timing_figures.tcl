@@ -16,6 +16,8 @@ if {[info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne ""} {
 }
 set mode $::env(FIGURES_MODE)
 puts "figures: $corner mode $mode from $::env(FIGURES_SDC)"
+# Propagate the clocks before the constraints, so that port delays count from the registers' mean clock arrival
+set ::clock_tree_built 1
 read_sdc $::env(FIGURES_SDC)
 set_propagated_clock [all_clocks]
 
