@@ -9,14 +9,10 @@ leaves TopMetal2 to you. This note gives what you need to place, supply, clock
 and time the block in the chip. The ports and registers are specified in
 doc/interface.rst and the design in doc/specification.rst.
 
-Every figure below comes from run r11 (runs/r11-signoff.rst), one ``make
-signoff`` from a clean checkout of commit 0656199, and from the views that
-this run wrote, unless its table says otherwise. Run r11 is not signed off.
-Run r18 (runs/r18-signoff.rst, commit e6bd94e) is signed off, with the same
-outline, pins, grid and constraints. Its views were written by the same
-``make views`` and pass ``make view-check``, but the tables below have not
-been read again from them, so take power, drop, insertion delay, margins
-and chain lengths from run r18's own views and reports.
+Every figure below comes from run r19b (runs/r19-signoff.rst) and from the
+views that it wrote, unless its table says otherwise. Run r19b is ``make
+signoff`` of commit 7774176 in the build folder of run r19, a clean checkout
+of commit 3d79364, and it is signed off.
 
 
 Outline and pins
@@ -25,7 +21,7 @@ Outline and pins
 Place the block in orientation R0 (N). The abstract declares no symmetry, and
 the pin edges below hold only in that orientation.
 
-.. list-table:: Outline (run r11)
+.. list-table:: Outline (run r19b)
    :header-rows: 1
    :widths: 40 60
 
@@ -47,7 +43,7 @@ Every signal pin is a rectangle of 0.72 um by 0.20 um that touches the die
 edge. The positions are pin centres from the block's origin. The exact shapes
 are in the abstract.
 
-.. list-table:: Signal pins by edge (run r11)
+.. list-table:: Signal pins by edge (run r19b)
    :header-rows: 1
    :widths: 12 12 30 14 32
 
@@ -60,12 +56,12 @@ are in the abstract.
      - Metal3
      - bist_* inputs
      - 151
-     - y = 905.10 to 1,320.06 um
+     - y = 905.10 to 1,315.86 um
    * - West
      - Metal3
      - evt_valid, evt_ready, evt_data
      - 34
-     - y = 655.62 to 894.18 um (evt_ready 891.66, evt_valid 887.46)
+     - y = 655.62 to 894.18 um (evt_ready 893.34, evt_valid 891.66)
    * - West
      - Metal3
      - bist_ready, bist_dout
@@ -80,7 +76,7 @@ are in the abstract.
      - Metal2
      - scan_in, scan_out, scan_en, test_mode
      - 20
-     - x = 50.40 to 159.84 um
+     - x = 40.80 to 159.84 um
    * - North
      - Metal2
      - s_axi_* inputs
@@ -117,7 +113,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide,
 running north to south from y = 11.12 to 1,538.68 um (nine VSS straps reach
 0.41 um further at each end). VDDARRAY of the macros is joined to VDD inside.
 
-.. list-table:: Supply straps (run r11)
+.. list-table:: Supply straps (run r19b)
    :header-rows: 1
    :widths: 14 14 72
 
@@ -160,7 +156,7 @@ the levels add. The block's own share was analysed at the power of the
 sign-off workload, so the remainder is what the chip grid may drop between
 its supply pads and the feed points above.
 
-.. list-table:: Block power and static IR drop (run r11 sign-off, typical corner, 1.20 V)
+.. list-table:: Block power and static IR drop (run r19b sign-off, typical corner, 1.20 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -168,17 +164,17 @@ its supply pads and the feed points above.
      - VDD
      - VSS
    * - Block power, workload run of the testbench
-     - 75.28 mW (macros 17.05 mW, clock 25.07 mW, leakage 0.02 mW)
-     - 75.28 mW
+     - 74.48 mW (macros 15.59 mW, clock 25.46 mW, leakage 0.02 mW)
+     - 74.48 mW
    * - Worst static drop in the block
-     - 1.58 mV (0.132 %)
-     - 1.81 mV (0.151 %)
+     - 1.53 mV (0.127 %)
+     - 1.44 mV (0.120 %)
    * - Where
-     - clkbuf_3_6_0_u_window/g_bank[2].u_bank/capture_clk at (850.80, 1,012.53) um
-     - clkbuf_4_10__f_u_window/g_bank[2].u_bank/capture_clk at (813.84, 1,009.65) um
+     - clkbuf_1_1_1_u_window/g_bank[2].u_bank/capture_clk at (766.80, 1,012.53) um
+     - wire30790 at (70.04, 926.40) um
    * - Left to the chip of the 3 % budget, 32.4 mV at 1.08 V
-     - 30.8 mV (2.85 %)
-     - 30.6 mV (2.83 %)
+     - 30.9 mV (2.86 %)
+     - 31.0 mV (2.87 %)
 
 The power comes from the testbench's sustained workload at one event every
 five cycles, without glitches. A higher activity raises the block's drop in
@@ -209,10 +205,10 @@ and no synchronizers.
 
 The insertion delay is the arrival at the clock pins from the port, midway
 between early and late with 5 % on-chip variation, with the sign-off's
-parasitics of each corner. The macros are clocked about 0.6 ns ahead of their
+parasitics of each corner. The macros are clocked about 0.7 ns ahead of their
 capture flops on purpose (doc/specification.rst, Clock tree).
 
-.. list-table:: Insertion delay in ns (run r11 sign-off)
+.. list-table:: Insertion delay in ns (run r19b views, make timing-figures)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -220,47 +216,47 @@ capture flops on purpose (doc/specification.rst, Clock tree).
      - slow 1.08 V 125 C
      - typical 1.20 V 25 C
      - fast 1.32 V -40 C
-   * - clk, 5,730 registers, mean
-     - 3.018
-     - 1.930
-     - 1.334
-   * - clk, 5,730 registers, range
-     - 2.758 to 3.183
-     - 1.755 to 2.039
-     - 1.216 to 1.415
+   * - clk, 5,794 registers, mean
+     - 2.964
+     - 1.899
+     - 1.320
+   * - clk, 5,794 registers, range
+     - 2.720 to 3.318
+     - 1.762 to 2.106
+     - 1.226 to 1.419
    * - clk, 8 macros (A_CLK)
-     - 2.220 to 2.346
-     - 1.422 to 1.503
-     - 0.987 to 1.031
+     - 2.156 to 2.447
+     - 1.392 to 1.576
+     - 0.974 to 1.097
    * - s_axi_aclk, 92 registers, mean
-     - 3.288
-     - 2.077
-     - 1.416
+     - 3.308
+     - 2.096
+     - 1.433
    * - s_axi_aclk, 92 registers, range
-     - 3.262 to 3.331
-     - 2.058 to 2.109
-     - 1.404 to 1.435
+     - 3.290 to 3.338
+     - 2.082 to 2.116
+     - 1.426 to 1.442
 
-The Liberty models give the same figures as min_clock_tree_path and
-max_clock_tree_path on clk and s_axi_aclk, from each corner's parasitics and
-without variation (rising edges, slow: clk 2.008 to 2.971 ns, s_axi_aclk
-3.233 to 3.302 ns; fast: clk 0.932 to 1.360 ns, s_axi_aclk 1.395 to
-1.426 ns). Balance
-your tree against the mean register arrival, because the port budgets count
-from it.
+The Liberty models give min_clock_tree_path and max_clock_tree_path on clk
+and s_axi_aclk from each corner's parasitics without variation (rising
+edges, slow: clk 1.965 to 3.127 ns, s_axi_aclk 3.263 to 3.311 ns; fast: clk
+0.924 to 1.369 ns, s_axi_aclk 1.417 to 1.434 ns). Balance your tree against
+the mean register arrival, because the port budgets count from it. ``make
+timing-figures`` prints the table above and the clock offsets below from the
+views, one corner per session.
 
 At the ports your clock must deliver:
 
 * clk and s_axi_aclk with aligned rising edges. The crossing paths leave
-  little hold margin, so s_axi_aclk may reach its port at most 0.116 ns after
-  clk and at most 0.236 ns before it (fast corner, sign-off parasitics; 0.298
-  and 0.855 ns at the slow corner). Each figure is the smaller of the worst
+  little hold margin, so s_axi_aclk may reach its port at most 0.057 ns after
+  clk and at most 0.198 ns before it (fast corner, sign-off parasitics; 0.141
+  and 0.735 ns at the slow corner). Each figure is the smaller of the worst
   hold slack one way and the worst setup slack the other way between the two
   clocks, in mode func.
 * Jitter and skew within the uncertainty that the block was timed with,
   0.26 ns for setup and 0.05 ns for hold.
 * A drive no weaker than sg13g2_buf_4 with no input slew, as in the block's
-  constraints. The clk pin loads 0.138 pF and the s_axi_aclk pin 0.006 pF
+  constraints. The clk pin loads 0.133 pF and the s_axi_aclk pin 0.005 pF
   (slow model).
 * Both clocks running while either reset is asserted, because the reset
   synchronizers and the release sweep need edges.
@@ -365,7 +361,12 @@ the clk port at the slow corner. Every minimum delay is 0 ns.
      - 4.35 ns (25 %), 4.35 ns
      - 10 ns, 10 ns
      - s_axi_aclk
-   * - scan_en, test_mode
+   * - scan_en
+     - north
+     - held at 0
+     - 10 ns, settling inside the block within 3.43 ns (slow)
+     - both
+   * - test_mode
      - north
      - held at 0
      - held at 1
@@ -377,13 +378,13 @@ the clk port at the slow corner. Every minimum delay is 0 ns.
      - none
 
 Some ports carry long wires inside the block. The heaviest input pins are
-bist_bm[63] at 0.440 pF, bist_din[58] at 0.433 pF and bist_din[63] at
-0.407 pF (slow model), and your drivers must be at least as strong as
+bist_din[55] at 0.403 pF, bist_bm[60] at 0.398 pF and bist_din[57] at
+0.388 pF (slow model), and your drivers must be at least as strong as
 sg13g2_buf_4 on them. On an output the model gives the block's own wire from
-its output buffer to the pin as the pin's capacitance (up to 0.548 pF,
-bist_dout[54]), and its clock-to-output tables expect that capacitance in the
+its output buffer to the pin as the pin's capacitance (up to 0.356 pF,
+bist_dout[62]), and its clock-to-output tables expect that capacitance in the
 load. OpenSTA adds it. A tool that ignores the capacitance of output pins
-sees flow_data[1] 1.12 ns early at the slow corner.
+sees those outputs early.
 
 
 Views
@@ -395,7 +396,7 @@ views/work, and ``make signoff`` does this before it runs the sign-off.
 VIEWS_DB and VIEWS_GDS select another database. ``make view-check`` then
 reads the views back as you would and compares the timing models with the
 netlist (VIEW_CHECK_DIR selects another folder). The figures of this section
-come from those views of run r11.
+come from those views of run r19b.
 
 .. list-table:: Views
    :header-rows: 1
@@ -447,9 +448,9 @@ Liberty ($FLOW_HOME/platforms/ihp-sg13g2/lib), with which the layout was
 repaired and signed off. The kit's own copies in $PDK_ROOT are a later revision and time
 the block 0.13 ns worse at the slow corner. Read in one session per corner
 with ofe.v and the corner parasitics, ofe_func.sdc gives the sign-off's worst
-slack of run r11 (setup -0.101 ns slow and +2.282 ns fast, hold +0.200 ns
-slow and +0.053 ns fast), and ofe_shift.sdc gives +25.603 ns and +27.932 ns
-of setup and +0.228 ns and +0.053 ns of hold.
+slack of run r19b (setup +0.062 ns slow and +2.458 ns fast, hold +0.088 ns
+slow and +0.054 ns fast), and ofe_shift.sdc gives +25.347 ns and +27.825 ns
+of setup and +0.088 ns and +0.055 ns of hold.
 
 Margins in the models
 ---------------------
@@ -470,9 +471,9 @@ changes each model after write_timing_model:
   10 fF, it gives the netlist's arrival at the pin without derates, over the
   longest path in ofe_slow.lib and over the shortest path in ofe_fast.lib.
   The slow model is then safe for setup and the fast model for hold. In run
-  r11 both paths to every output arrive within 1 ps of each other, so both
-  models also hold for the other check. The largest move, 0.015 ns slow and
-  0.017 ns fast at bist_dout[39], stands for the delay of its long wire from
+  r19b both paths to every output arrive within 1 ps of each other, so both
+  models also hold for the other check. The largest move, 0.008 ns slow and
+  0.010 ns fast at bist_dout[62], stands for the delay of its long wire from
   the output buffer to the pin, which write_timing_model counts only as
   load.
 * The cell's area is set to the outline in the abstract, 3,578,922 um2.
@@ -480,7 +481,7 @@ changes each model after write_timing_model:
 The script stops with an error when a port of the model was not timed in the
 netlist or when the model holds an arc or table that it does not know.
 
-.. list-table:: Margins added to the input constraints in ns (run r11 views)
+.. list-table:: Margins added to the input constraints in ns (run r19b views)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -490,34 +491,34 @@ netlist or when the model holds an arc or table that it does not know.
      - Setup, fast
      - Hold, fast
    * - evt_valid, evt_data
-     - 0.143 to 0.184
-     - 0.173 to 0.184
-     - 0.063 to 0.082
-     - 0.077 to 0.082
+     - 0.132 to 0.182
+     - 0.170 to 0.182
+     - 0.059 to 0.082
+     - 0.070 to 0.082
    * - flow_ready
-     - 0.278 to 0.290
-     - 0.187 to 0.189
-     - 0.112 to 0.117
-     - 0.083 to 0.083
+     - 0.260 to 0.287
+     - 0.181 to 0.187
+     - 0.109 to 0.115
+     - 0.080 to 0.082
    * - s_axi_* inputs
-     - 0.180 to 0.329
-     - 0.178 to 0.277
-     - 0.077 to 0.136
-     - 0.076 to 0.115
+     - 0.180 to 0.306
+     - 0.178 to 0.219
+     - 0.078 to 0.127
+     - 0.077 to 0.094
    * - bist_* inputs
-     - 0.152 to 0.279
-     - 0.150 to 0.235
-     - 0.068 to 0.128
-     - 0.068 to 0.109
+     - 0.162 to 0.290
+     - 0.154 to 0.248
+     - 0.075 to 0.124
+     - 0.069 to 0.098
    * - scan_in
-     - 0.165 to 0.249
-     - 0.165 to 0.249
-     - 0.072 to 0.103
-     - 0.072 to 0.103
+     - 0.161 to 0.283
+     - 0.161 to 0.283
+     - 0.071 to 0.119
+     - 0.071 to 0.119
    * - rst_n, s_axi_aresetn (recovery)
-     - 0.016 to 0.033
+     - 0.036 to 0.052
      - none
-     - 0.009 to 0.011
+     - 0.011 to 0.019
      - none
 
 Time the chip with the same derates on the models' cell delays as on your
@@ -526,7 +527,7 @@ for the models, because their constraints already carry the block's
 variation. ``make view-check`` times every port through each model and
 through ofe.v with that corner's parasitics, both with the block's
 constraints and derates and a port delay of 0, and allows the model to be
-0.10 ns pessimistic or 0.01 ns optimistic. On the views of run r11 it
+0.10 ns pessimistic or 0.01 ns optimistic. On the views of run r19b it
 passes all 94 checks, and no port's slack through the model differs from the
 netlist's by more than 0.1 ps at either corner.
 
@@ -535,11 +536,16 @@ Scan and test
 =============
 
 Scan shift runs at 25 MHz (40 ns) on both clock ports with rising edges
-aligned, scan_en and test_mode at 1. test_mode connects the raw resets to every
-flop and holds every macro enable low, so shifting never writes the array.
-In functional mode hold both at 0.
+aligned, test_mode at 1 and scan_en at 1 while shifting. test_mode connects
+the raw resets to every flop and holds every macro enable low, so shifting
+never writes the array. In functional mode hold both at 0. scan_en has
+10 ns of the 40 ns cycle, and inside the block it reaches every scan enable
+and SCE pin 0.872 to 3.425 ns after its port at the slow corner and 0.402 to
+1.475 ns after it at the fast corner (run r19b views, ``make timing-figures``).
+The sign-off times it in mode shift with +25.347 ns of setup slack at the
+slow corner.
 
-.. list-table:: Scan chains of the run r11 netlist
+.. list-table:: Scan chains of the run r19b netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -551,13 +557,13 @@ In functional mode hold both at 0.
      - 92
    * - 1 to 3, 5 to 7
      - clk
-     - 716 each
+     - 724 each
    * - 4 and 8
      - clk
-     - 717 each
+     - 725 each
 
-No chain inverts, and the 5,822 scan flops are all on a chain. A full load
-takes 717 shift cycles. Every clock gate is sg13g2_slgcp_1 with SCE tied to
+No chain inverts, and the 5,886 scan flops are all on a chain. A full load
+takes 725 shift cycles. Every clock gate is sg13g2_slgcp_1 with SCE tied to
 scan_en, so shifting clocks every flop. ``make scan_shift`` shifts a pattern
 through every chain of the netlist. Capture has not been simulated.
 
@@ -581,15 +587,13 @@ requests meet are in doc/interface.rst, BIST port.
 What was not checked
 ====================
 
-* Run r11 misses setup by 0.101 ns at the slow corner on 9 internal
-  endpoints (runs/r11-signoff.rst). The views are written from that layout.
-  Run r18 meets it (+0.062 ns), and its figures are not yet in this guide.
 * ``make view-check`` compares the models with the netlist at the
   constraints' output load of 10 fF only. With more load the models give too
   short a clock-to-output delay where the wire from the output buffer to the
-  pin is long, because its resistance is not in them. At 50 fF, bist_dout[39]
-  arrives 0.060 ns and flow_data[3] 0.011 ns later in the netlist than in the
-  slow model (0.133 and 0.022 ns at 100 fF). Time the block flat with ofe.v and
+  pin is long, because its resistance is not in them. In run r11's views, at
+  50 fF, bist_dout[39] arrived 0.060 ns and flow_data[3] 0.011 ns later in the
+  netlist than in the slow model (0.133 and 0.022 ns at 100 fF). Run r19b's
+  views were not measured at those loads. Time the block flat with ofe.v and
   the corner parasitics if your load on an output exceeds 10 fF.
 * The input margins are the block's 5 % derates. If you time the chip with
   other derates, the models' constraints do not follow them.
@@ -598,8 +602,9 @@ What was not checked
 * Antennas inside the SRAM macros are open. The sign-off's antenna check
   passes, but a stricter copy of the kit's antenna deck, which does not count
   a driver that only a higher metal joins, flags gates inside the macros at
-  their input pins. On run r18's GDS it found 52 gate polygons there, with
-  cumulative ratios up to 248 against 200 (runs/r18-signoff.rst). The
+  their input pins. On run r19b's GDS it found 42 gate polygons there, with
+  cumulative ratios up to 238 against 200, and 4 in the logic up to 201
+  (runs/r19-signoff.rst). The
   macros' abstracts do carry an antenna gate area on every input, which the
   flow's antenna repair reads, and by its rule these nets pass. A diode
   beside each flagged macro input pin would cover them under the stricter

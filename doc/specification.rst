@@ -1192,6 +1192,14 @@ direction get no patch, because there a via enclosure is wider than the
 wire, and on a copy of run r14's database such patches left steps at their
 ends that broke M2.b and M3.b.
 
+A patch grows only along its own run, so its side can stand closer than the
+layer's spacing to another shape of the same net, which M2.b also flags as a
+notch. The notch stage after the final stage (flow/notch.mk,
+flow/notches.py) reads the patches from the jog log and fills each such gap
+with metal of the net, unless the fill would come closer than the spacing to
+another net, and then writes fill cells, the final database and the GDS
+again.
+
 Fill uses sg13g2_fill_1 and sg13g2_fill_2 only, because decap cells placed
 after routing can break the Metal1 spacing to routed wires.
 

@@ -504,6 +504,26 @@ and the standard-cell area.
      - 0; LVS passes
      - 3.50
      - r18-signoff.rst
+   * - r19, make signoff from a clean checkout, one slice length per event, scan_en timed in shift
+     - 3d79364
+     - sign-off, FAIL on crossings (shift), one Metal2 notch (routing, drc)
+     - +0.062 (func, slow, extracted); -0.060 at global route
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 1 (M2.b); LVS passes
+     - 3.50
+     - r19-signoff.rst
+   * - r19b, r19's build with the notch stage and the shift crossing entry
+     - 7774176
+     - sign-off, SIGNOFF PASS
+     - +0.062 (func, slow, extracted)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0; LVS passes
+     - 3.50
+     - r19-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once
@@ -517,8 +537,8 @@ row. Run r15 was stopped in its clock-tree stage and run r16 in its
 clock-tree stage, since trial t15 showed that their jog patches left new
 DRC markers (t15-jog-patches.rst).
 
-Releases: release-1.0.rst (run r11, not signed off) and release-1.1.rst
-(run r18, signed off).
+Releases: release-1.0.rst (run r11, not signed off), release-1.1.rst
+(run r18, signed off) and release-1.2.rst (run r19b, signed off).
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).
