@@ -9,10 +9,9 @@ leaves TopMetal2 to you. This note gives what you need to place, supply, clock
 and time the block in the chip. The ports and registers are specified in
 doc/interface.rst and the design in doc/specification.rst.
 
-Every figure below comes from run r19b (runs/r19-signoff.rst) and from the
-views that it wrote, unless its table says otherwise. Run r19b is ``make
-signoff`` of commit 7774176 in the build folder of run r19, a clean checkout
-of commit 3d79364, and it is signed off.
+Every figure below comes from run r20 (runs/r20-signoff.rst) and from the
+views that it wrote, unless its table says otherwise. Run r20 is ``make
+signoff`` from a clean checkout of commit fc0810f, and it is signed off.
 
 
 Outline and pins
@@ -21,7 +20,7 @@ Outline and pins
 Place the block in orientation R0 (N). The abstract declares no symmetry, and
 the pin edges below hold only in that orientation.
 
-.. list-table:: Outline (run r19b)
+.. list-table:: Outline (run r20)
    :header-rows: 1
    :widths: 40 60
 
@@ -43,7 +42,7 @@ Every signal pin is a rectangle of 0.72 um by 0.20 um that touches the die
 edge. The positions are pin centres from the block's origin. The exact shapes
 are in the abstract.
 
-.. list-table:: Signal pins by edge (run r19b)
+.. list-table:: Signal pins by edge (run r20)
    :header-rows: 1
    :widths: 12 12 30 14 32
 
@@ -113,7 +112,7 @@ The supply pins are the TopMetal1 straps of the block's grid, 2.2 um wide,
 running north to south from y = 11.12 to 1,538.68 um (nine VSS straps reach
 0.41 um further at each end). VDDARRAY of the macros is joined to VDD inside.
 
-.. list-table:: Supply straps (run r19b)
+.. list-table:: Supply straps (run r20)
    :header-rows: 1
    :widths: 14 14 72
 
@@ -156,7 +155,7 @@ the levels add. The block's own share was analysed at the power of the
 sign-off workload, so the remainder is what the chip grid may drop between
 its supply pads and the feed points above.
 
-.. list-table:: Block power and static IR drop (run r19b sign-off, typical corner, 1.20 V)
+.. list-table:: Block power and static IR drop (run r20 sign-off, typical corner, 1.20 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -208,7 +207,7 @@ between early and late with 5 % on-chip variation, with the sign-off's
 parasitics of each corner. The macros are clocked about 0.7 ns ahead of their
 capture flops on purpose (doc/specification.rst, Clock tree).
 
-.. list-table:: Insertion delay in ns (run r19b views, make timing-figures)
+.. list-table:: Insertion delay in ns (run r20 views, make timing-figures)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -396,7 +395,7 @@ views/work, and ``make signoff`` does this before it runs the sign-off.
 VIEWS_DB and VIEWS_GDS select another database. ``make view-check`` then
 reads the views back as you would and compares the timing models with the
 netlist (VIEW_CHECK_DIR selects another folder). The figures of this section
-come from those views of run r19b.
+come from those views of run r20.
 
 .. list-table:: Views
    :header-rows: 1
@@ -448,7 +447,7 @@ Liberty ($FLOW_HOME/platforms/ihp-sg13g2/lib), with which the layout was
 repaired and signed off. The kit's own copies in $PDK_ROOT are a later revision and time
 the block 0.13 ns worse at the slow corner. Read in one session per corner
 with ofe.v and the corner parasitics, ofe_func.sdc gives the sign-off's worst
-slack of run r19b (setup +0.062 ns slow and +2.458 ns fast, hold +0.088 ns
+slack of run r20 (setup +0.062 ns slow and +2.458 ns fast, hold +0.088 ns
 slow and +0.054 ns fast), and ofe_shift.sdc gives +25.347 ns and +27.825 ns
 of setup and +0.088 ns and +0.055 ns of hold.
 
@@ -471,7 +470,7 @@ changes each model after write_timing_model:
   10 fF, it gives the netlist's arrival at the pin without derates, over the
   longest path in ofe_slow.lib and over the shortest path in ofe_fast.lib.
   The slow model is then safe for setup and the fast model for hold. In run
-  r19b both paths to every output arrive within 1 ps of each other, so both
+  r20 both paths to every output arrive within 1 ps of each other, so both
   models also hold for the other check. The largest move, 0.008 ns slow and
   0.010 ns fast at bist_dout[62], stands for the delay of its long wire from
   the output buffer to the pin, which write_timing_model counts only as
@@ -481,7 +480,7 @@ changes each model after write_timing_model:
 The script stops with an error when a port of the model was not timed in the
 netlist or when the model holds an arc or table that it does not know.
 
-.. list-table:: Margins added to the input constraints in ns (run r19b views)
+.. list-table:: Margins added to the input constraints in ns (run r20 views)
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -527,7 +526,7 @@ for the models, because their constraints already carry the block's
 variation. ``make view-check`` times every port through each model and
 through ofe.v with that corner's parasitics, both with the block's
 constraints and derates and a port delay of 0, and allows the model to be
-0.10 ns pessimistic or 0.01 ns optimistic. On the views of run r19b it
+0.10 ns pessimistic or 0.01 ns optimistic. On the views of run r20 it
 passes all 94 checks, and no port's slack through the model differs from the
 netlist's by more than 0.1 ps at either corner.
 
@@ -541,11 +540,11 @@ the raw resets to every flop and holds every macro enable low, so shifting
 never writes the array. In functional mode hold both at 0. scan_en has
 10 ns of the 40 ns cycle, and inside the block it reaches every scan enable
 and SCE pin 0.872 to 3.425 ns after its port at the slow corner and 0.402 to
-1.475 ns after it at the fast corner (run r19b views, ``make timing-figures``).
+1.475 ns after it at the fast corner (run r20 views, ``make timing-figures``).
 The sign-off times it in mode shift with +25.347 ns of setup slack at the
 slow corner.
 
-.. list-table:: Scan chains of the run r19b netlist
+.. list-table:: Scan chains of the run r20 netlist
    :header-rows: 1
    :widths: 20 20 60
 
@@ -592,7 +591,7 @@ What was not checked
   short a clock-to-output delay where the wire from the output buffer to the
   pin is long, because its resistance is not in them. In run r11's views, at
   50 fF, bist_dout[39] arrived 0.060 ns and flow_data[3] 0.011 ns later in the
-  netlist than in the slow model (0.133 and 0.022 ns at 100 fF). Run r19b's
+  netlist than in the slow model (0.133 and 0.022 ns at 100 fF). Run r20's
   views were not measured at those loads. Time the block flat with ofe.v and
   the corner parasitics if your load on an output exceeds 10 fF.
 * The input margins are the block's 5 % derates. If you time the chip with
@@ -602,10 +601,9 @@ What was not checked
 * Antennas inside the SRAM macros are open. The sign-off's antenna check
   passes, but a stricter copy of the kit's antenna deck, which does not count
   a driver that only a higher metal joins, flags gates inside the macros at
-  their input pins. On run r19b's GDS it found 42 gate polygons there, with
+  their input pins. On run r20's GDS it found 42 gate polygons there, with
   cumulative ratios up to 238 against 200, and 4 in the logic up to 201
-  (runs/r19-signoff.rst). The
-  macros' abstracts do carry an antenna gate area on every input, which the
+  (runs/r20-signoff.rst). The macros' abstracts do carry an antenna gate area on every input, which the
   flow's antenna repair reads, and by its rule these nets pass. A diode
   beside each flagged macro input pin would cover them under the stricter
   rule; none is placed.

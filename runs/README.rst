@@ -524,6 +524,16 @@ and the standard-cell area.
      - 0; LVS passes
      - 3.50
      - r19-signoff.rst
+   * - r20, make signoff from a clean checkout
+     - fc0810f
+     - sign-off, SIGNOFF PASS, every project check passed
+     - +0.062 (func, slow, extracted); -0.060 at global route
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0; LVS passes
+     - 3.50
+     - r20-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once
@@ -538,7 +548,8 @@ clock-tree stage, since trial t15 showed that their jog patches left new
 DRC markers (t15-jog-patches.rst).
 
 Releases: release-1.0.rst (run r11, not signed off), release-1.1.rst
-(run r18, signed off) and release-1.2.rst (run r19b, signed off).
+(run r18, signed off), release-1.2.rst (run r19b, signed off) and
+release-1.3.rst (run r20, signed off).
 
 Other records: own-checks.rst (the project's checks seen failing, and the
 mutant survivors).

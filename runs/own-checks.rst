@@ -79,7 +79,7 @@ changes of the 9-lane placements, the draw caught 30 of 30 and 20 of 20. The
 tool set the ``capture_valid`` mutant aside, that is replaced it without a
 proof, and proved one lost reset of a bank's read flag equivalent.
 
-In runs r17, r18 and r19b (commits 74ae9e5, e6bd94e and 7774176) the control draw caught 19
+In runs r17, r18, r19b and r20 (commits 74ae9e5, e6bd94e, 7774176 and fc0810f) the control draw caught 19
 of 20, within its bar of 70 %. The survivor sets bank 1's scrub hit in
 rtl/ofe_scrubber.sv, line 63, to 0. That term keeps an event's lane out of
 the scrub mask when the event's centre write lands on the word that bank 1's
@@ -167,7 +167,9 @@ decision never holds::
     check_stall: FAIL 170 of them reached by the decision, missing {u_hazard/advance_len[0]$_DFF_P_} ...
 
 The list now leaves that register out (0c929fb), and the check passed on the
-same layout, with a worst slack of +0.286 ns.
+same layout, with a worst slack of +0.286 ns. Within ``make signoff`` of run
+r20 it passed on the final layout with the same figures (555 registers,
++0.286 ns).
 
 The check finds the decision nets by name, so logic that synthesis
 duplicates around them would not be traced. It times only the worst path to

@@ -12,9 +12,9 @@ described in doc/specification.rst, its ports and registers in
 doc/interface.rst, the review of its plan in doc/design_review.rst, and its
 integration in the chip in doc/integration.rst.
 
-![Routed layout of run r19b: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
+![Routed layout of run r20: eight SRAM macros in two columns, logic coloured by unit](runs/ofe-routed.png)
 
-The picture is the final layout of run r19b (runs/r19-signoff.rst), drawn by
+The picture is the final layout of run r20 (runs/r20-signoff.rst), drawn by
 the commands of `make final-image`: SRAM macros blue, window logic green, hazard unit
 magenta, gradient cyan, lanes orange, solver red, divider yellow, output
 stage purple, FIFO light blue, clock tree and other top-level cells white.
@@ -35,66 +35,50 @@ that every event uses one SLICE_LEN for its advance and its new slice start
 
 ## Targets and measured results
 
-Layout and sign-off figures come from run r19b (runs/r19-signoff.rst):
-`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` of commit 7774176 in the
-build folder of run r19, which had run the same command from a clean
-checkout of commit 3d79364 with an empty build folder. Between the two
-commits only the notch stage, the Makefile and the sign-off configuration
-changed, so make redid only the notch stage, the views, the sign-off and the
-project's own checks. Figures marked "bench" come from the sign-off
-command's bench check in that run. The run gave SIGNOFF PASS.
+Layout and sign-off figures come from run r20 (runs/r20-signoff.rst):
+`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout of
+commit fc0810f with an empty build folder. Figures marked "bench" come from
+the sign-off command's bench check in that run. The run gave SIGNOFF PASS,
+and every project check passed within it.
 
 | target (specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: +0.062 slow, +1.658 typ, +2.458 fast; shift: +25.35 slow, +26.95 typ, +27.82 fast, with scan_en timed | r19b sign-off | met |
-| hold, every mode and corner | 0 ns | func: +0.088 slow, +0.077 typ, +0.054 fast; shift: +0.088, +0.080, +0.055 | r19b sign-off | met |
-| slew, capacitance, fanout | Liberty limits | no miss; worst slew bank 0's A_DIN[23] at 0.574 ns against 0.595 ns (slow), worst capacitance bank 0's A_DOUT[51] at 63.4 fF against 64 fF | r19b sign-off | met |
-| clock slew, port skew | 150 ps, 0.5 ns | 80.3 ps at typ; port skew 0.355 ns (clk, slow) | r19b sign-off | met |
-| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass; scan_en timed in mode shift, reaching every scan enable and SCE pin within 3.43 ns of its port (slow) | r19b sign-off, make timing-figures | met |
-| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) after the notch stage | r19b sign-off | met |
-| routing, antennas | clean | no open or short, antenna check passes | r19b sign-off | met |
-| static IR drop per rail | 3 % | 1.53 mV (0.13 %) at 74.48 mW | r19b sign-off | met |
-| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r19b | met |
-| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r19b | met |
-| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r19b | met |
+| core clock 8.70 ns, slow corner with 5 % OCV and 0.26 ns setup uncertainty | 0 ns setup slack | func: +0.062 slow, +1.658 typ, +2.458 fast; shift: +25.35 slow, +26.95 typ, +27.82 fast, with scan_en timed | r20 sign-off | met |
+| hold, every mode and corner | 0 ns | func: +0.088 slow, +0.077 typ, +0.054 fast; shift: +0.088, +0.080, +0.055 | r20 sign-off | met |
+| slew, capacitance, fanout | Liberty limits | no miss; worst slew bank 0's A_DIN[23] at 0.574 ns against 0.595 ns (slow), worst capacitance bank 0's A_DOUT[51] at 63.4 fF against 64 fF | r20 sign-off | met |
+| clock slew, port skew | 150 ps, 0.5 ns | 80.3 ps at typ; port skew 0.355 ns (clk, slow) | r20 sign-off | met |
+| port budgets (evt 3.5 ns, flow 4.3 ns, AXI 9.5 ns, BIST 50 %, scan 25 %), modes func and shift | as locked | sdc, constrained and exceptions checks pass; scan_en timed in mode shift, reaching every scan enable and SCE pin within 3.43 ns of its port (slow) | r20 sign-off, make timing-figures | met |
+| DRC and LVS | no marker | both pass (kit's main rules, extra rules left out as at a release) after the notch stage | r20 sign-off | met |
+| routing, antennas | clean | no open or short, antenna check passes | r20 sign-off | met |
+| static IR drop per rail | 3 % | 1.53 mV (0.13 %) at 74.48 mW | r20 sign-off | met |
+| sustained rate (9 lanes) | 5 cycles an event | 5 | bench workload, r20 | met |
+| clustered rate (9 lanes) | 8 cycles an event | 5 | bench clustered, r20 | met |
+| latency, acceptance to flow record | 32 cycles | 30 | bench workload, r20 | met |
 | no event lost or reordered under stall | none | none in 12 runs (runs/bench-rates.rst) | bench | met |
-| records bit-exact against the model | all | all, also on the final netlist (gatesim), with SLICE_LEN written at each edge from i - 4 to i around an issue (reset_axi) | r19b sign-off | met |
-| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r19b sign-off, goals | met |
-| placed cells | about 31,000 | 63,276 synthesized, 79,437 in the final layout (sign-off count) | r19b | far above the estimate (runs/trial-synthesis.rst) |
-| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.090 mm2 in the final layout | r19b | met |
-| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r19b | met |
-| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.21 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r19b | met |
-| full scan with clock gating | full | 5,886 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r19b | met |
-| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r19b | met |
-| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 555 registers reached in one period, no exception, worst +0.286 ns on the slow corner's sign-off parasitics (ofe_slow.spef) | make stall-check with 0c929fb on r19b's layout, by hand | met |
-| region density (design review R9) | 60 % | north band 58.9 %, south band 59.0 % | make density-check, r19b | met |
-| mutants caught | as locked | mutants check passes: 30 of 30, and 19 of 20 control mutants (one survivor, runs/own-checks.rst) | r19b sign-off and CI | met |
-| line and branch coverage over all runs | 90 % | 99.3 % lines (602 of 606), 99.3 % branches (297 of 299), no exclusions | r19b sign-off and CI | met |
-| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r19b | built from the signed-off layout |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; record not applicable, since the run wrote runs/signoff.csv | r19b sign-off, commit 7774176 on run r19's build; no clean run of one commit has passed since r18 | met on r19b |
+| records bit-exact against the model | all | all, also on the final netlist (gatesim), with SLICE_LEN written at each edge from i - 4 to i around an issue (reset_axi) | r20 sign-off | met |
+| die area, frozen outline | 3,578,923 um2 | 3,578,922 um2 (2,309.28 x 1,549.80 um) | r20 sign-off, goals | met |
+| placed cells | about 31,000 | 63,276 synthesized, 79,437 in the final layout (sign-off count) | r20 | far above the estimate (runs/trial-synthesis.rst) |
+| outline 3:2 at 56 % starting utilization, fixed at RTL freeze | 1.5, 56 % | core 2,289.12 x 1,527.12 um (1.499), 56.0 % from the frozen cell area; standard cells 1.090 mm2 in the final layout | r20 | met |
+| pin edges: events and BIST west, flow east, AXI, scan, clocks north | as stated | all pins on their edges | make final-check, r20 | met |
+| signal layers Metal1 to Metal5, grid on TopMetal1, nothing on TopMetal2 | as stated | signal wire on Metal2 to Metal5 (6.21 m), grid on Metal1, Metal5 and TopMetal1 | make final-check and sign-off, r20 | met |
+| full scan with clock gating | full | 5,886 scan flops on 9 chains, all clock gates with SCE on scan_en; a shift through every chain of the final netlist passes | make final-check and scan_shift, r20 | met |
+| no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r20 | met |
+| stall from the HZ decision to every register it holds in one cycle | 1 cycle | 555 registers reached in one period, no exception, worst +0.286 ns on the slow corner's sign-off parasitics (ofe_slow.spef) | make stall-check within make signoff, r20 | met |
+| region density (design review R9) | 60 % | north band 58.9 %, south band 59.0 % | make density-check, r20 | met |
+| mutants caught | as locked | mutants check passes: 30 of 30, and 19 of 20 control mutants (one survivor, runs/own-checks.rst) | r20 sign-off and CI | met |
+| line and branch coverage over all runs | 90 % | 99.3 % lines (602 of 606), 99.3 % branches (297 of 299), no exclusions | r20 sign-off and CI | met |
+| hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r20 | built from the signed-off layout |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; record not applicable, since the run wrote runs/signoff.csv | r20 sign-off, clean checkout of commit fc0810f | met |
 
 ## Status
 
-Run r19b (runs/r19-signoff.rst) gave SIGNOFF PASS, and every project check
-passed on its layout: scan shift, four-state reset, floorplan and layer
-targets, region density, the stall check and the view check. The stall
-check failed within the run itself, because its list of held registers also
-matched the new `advance_len`, which the decision never holds. Commit
-0c929fb leaves that register out, and the check then passed on the same
-layout, run by hand. Setup meets at +0.062 ns at the slow corner and hold at
-+0.054 ns at the fast corner, with no slew, capacitance or fanout miss, and
-DRC and LVS pass. signoff/pending is empty.
-
-Run r19b is not a clean run of one commit. Run r19, `make signoff` from a
-clean checkout of commit 3d79364 with an empty build folder, failed the
-sign-off on two causes: one Metal2 notch that the jog stage's patch left
-beside a via of the same net (routing and drc), and the reset bypass of test
-mode, which the crossings check finds in mode shift now that scan_en is
-free there. Commit 7774176 adds the notch stage (flow/notch.mk,
-flow/notches.py) and a crossing entry for mode shift, and run r19b is
-`make signoff` of that commit in r19's build folder, where make kept every
-stage up to the final one by the content of its inputs. A clean `make
-signoff` of the current commit has not been run.
+Run r20 (runs/r20-signoff.rst), `make signoff` from a clean checkout of
+commit fc0810f with an empty build folder, gave SIGNOFF PASS, and every
+project check passed within it: scan shift, four-state reset, floorplan and
+layer targets, region density, the stall check and the view check. Setup
+meets at +0.062 ns at the slow corner and hold at +0.054 ns at the fast
+corner, with no slew, capacitance or fanout miss, and DRC and LVS pass.
+signoff/pending is empty.
 
 Against release 1.1 the RTL registers the slice length beside the slice
 advance, so that an event uses one SLICE_LEN for its advance and its new
@@ -104,7 +88,7 @@ sign-off parasitics.
 
 Setup at the slow corner came down over the runs from -0.945 ns (r6) and
 -0.810 ns (r7) to -0.587 ns (r8), -0.101 ns (r11), -0.271 ns (r13),
--0.250 ns (r14) and +0.062 ns (r17, r18 and r19). Run r8 closed the clock slew, port
+-0.250 ns (r14) and +0.062 ns (r17 to r20). Run r8 closed the clock slew, port
 skew, slew and most capacitance items of run r7 by balancing the clock
 regions and placing the registers that talk to macro pins beside them. Run
 r11 closed the rest by an ECO that reads the sign-off's own parasitics
@@ -115,21 +99,23 @@ output on a failing path with over 0.75 ns of extracted slew harder, since
 the flow's repair times nets from placement estimates, and closed run r14's
 M2.b notch with the jog patch stage (runs/t15-jog-patches.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the layout of run r19b, built from commit 7774176 in the
-build folder of run r19 (runs/release-1.2.rst). `signoff run
-signoff/ofe.toml --release` on that build gave SIGNOFF PASS with 30 checks passed. The hand-off
-views are GDS, an abstract LEF, Liberty at the slow and fast corners, the
-netlist, SPEF at the typical, slow and fast corners and the SDC of modes
-func and shift. `make signoff` writes them with `make views` into
-build/flow/views, and `make view-check` reads them back. None is committed.
-doc/integration.rst gives their figures. Still open outside the sign-off:
-antennas inside the SRAM macros that a stricter deck than the kit's flags at
-their input pins, one surviving control mutant, and a clean run of one
-commit (runs/release-1.2.rst). Release 1.1 (run r18, runs/release-1.1.rst)
-is replaced. Its RTL can give one event two slice lengths when SLICE_LEN is
-written two clk edges before the event's issue.
+Release 1.3 is the layout of run r20, built by `make signoff` from a clean
+checkout of commit fc0810f (runs/release-1.3.rst). `signoff run
+signoff/ofe.toml --release` on that build gave SIGNOFF PASS with 30
+checks passed. The hand-off views are GDS, an abstract LEF, Liberty at the
+slow and fast corners, the netlist, SPEF at the typical, slow and fast
+corners and the SDC of modes func and shift. `make signoff` writes them with
+`make views` into build/flow/views, and `make view-check` reads them back.
+None is committed. doc/integration.rst gives their figures. Still open
+outside the sign-off: antennas inside the SRAM macros that a stricter deck
+than the kit's flags at their input pins, and one surviving control mutant
+(runs/release-1.3.rst). Release 1.3 replaces release 1.2 (run r19b,
+runs/release-1.2.rst), which was built in the build folder of an earlier
+commit's run. Release 1.1 (run r18, runs/release-1.1.rst) can give one event
+two slice lengths when SLICE_LEN is written two clk edges before the
+event's issue.
 
 ## Design notes
 
