@@ -57,8 +57,9 @@ The sign-off gave::
 Every check that applies passed: lock, design, bench, size, coverage,
 structure, antenna, placement, equiv, mutants, crossings, parasitics,
 electrical, grid, slack, corners, macros, gatesim, exceptions, clocks,
-constrained, sdc, power, rtl, routing, ir, drc, lvs and goals. The record
-check wrote runs/signoff.csv, which came out byte for byte as run r19b's.
+constrained, sdc, power, rtl, routing, ir, drc, lvs and goals. With
+``--record`` the run wrote runs/signoff.csv, which came out byte for byte as
+run r19b's.
 
 The project's own checks, run by ``make signoff`` on the final layout, all
 passed::
