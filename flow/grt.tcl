@@ -1,4 +1,4 @@
-# Global route settings and port diodes
+# Global route settings, port and macro diodes
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,6 +51,54 @@ foreach bterm [$block getBTerms] {
     incr diodes
 }
 puts "grt: $diodes port diodes"
+
+# Protect the macro inputs and the gates that the macros drive
+# The kit's antenna deck counts a driver or diode that only a higher metal joins, and the macros' abstracts show the
+# router the macro's own gate and partial metal on each input. On run r20's GDS a stricter copy of the deck, which
+# counts a driver or diode only from the metal that joins it and sees the metal and gates inside the macros, read
+# ratios up to 238 against 200 at the macros' address inputs. Each macro input gets a diode in the first row in front
+# of its pin, and each gate on a net that a macro output drives gets a diode beside it, so that a new route cannot
+# move the fault to another net.
+set macro_diodes 0
+set sink_diodes 0
+set halo [expr {round($::env(OFE_MACRO_HALO) * $dbu)}]
+proc grt_diode {block master name x y net} {
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {[$pin_box xCenter] - [$diode_master getWidth] / 2}]
+        if {[$pin_box yCenter] < [$macro_box yCenter]} {
+            set y [expr {[$macro_box yMin] - $halo - [$diode_master getHeight]}]
+        } else {
+            set y [expr {[$macro_box yMax] + $halo}]
+        }
+        if {[$iterm isInputSignal]} {
+            grt_diode $block $diode_master macro_diode_$macro_diodes $x $y $net
+            incr macro_diodes
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+                set sink_box [$sink getBBox]
+                grt_diode $block $diode_master sink_diode_$sink_diodes [$sink_box xMin] [$sink_box yMin] $net
+                incr sink_diodes
+            }
+        }
+    }
+}
+puts "grt: $macro_diodes macro input diodes, $sink_diodes diodes at gates driven by macros"
 global_connect
 detailed_placement
 check_placement -verbose
