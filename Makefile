@@ -36,7 +36,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/ofe.placed.odb --out build/signoff/early
 
 # Continuous integration: checks, the flow through global placement, the floorplan check and the own simulations
-test: model cases-check bench xcheck place-global place-check early scan_shift
+test: model cases-check bench lanes15 xcheck place-global place-check early scan_shift
 
 ci: test
 

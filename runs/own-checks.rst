@@ -88,6 +88,25 @@ collision on bank 1 in a way that changes a record, so the survivor stands
 and needs a directed test. The
 design is not changed for it.
 
+Bench with 15 lanes
+-------------------
+
+``make lanes15`` (sim/lanes15.sh) copies the RTL with ``LANES = 15`` in
+ofe_pkg.sv, builds the bench in Verilator with the kit's SRAM model and a
+latch model of the clock gate (sim/sg13g2_slgcp_1.sv), and runs every bench
+run that design.json lists. On commit e5ea038 with the script added, all 12
+runs passed in 12 s, and the workload run measured three cycles an event. A
+copy of the RTL with the select of the yy sum in rtl/ofe_lanes.sv inverted
+(``else if (!(kind == 2)) begin : out_yy``), which the 9-lane bench cannot
+see, failed all 12 runs::
+
+    ERROR cycle 559 line 17: record 2 from case line 7: got 8000b00003e80a29 (x 41 y 10 flag 0 ts 03e8 u b000 v 8000), expected 0000000003e80a29 (x 41 y 10 flag 0 ts 03e8 u 0000 v 0000)
+    lanes15: 12 of 12 runs failed
+    FAIL lanes15
+
+The sign-off command's bench, coverage and mutant checks see only the
+delivered 9-lane RTL, so the 15-lane code is judged by this run alone.
+
 Four-state reset simulation
 ---------------------------
 

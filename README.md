@@ -152,7 +152,8 @@ model/gen_cases.py generates, runs `signoff run signoff/ofe.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global
 placement, holds the placed design to the floorplan and scan targets
 (scripts/check_floorplan.tcl), runs `signoff run --early` on the placed
-database, and runs the project's own simulations: a four-state Icarus run of
+database, and runs the project's own simulations: every bench run again on the RTL
+with 15 product lanes (`make lanes15`), a four-state Icarus run of
 the RTL in which no control output is unknown after reset (`make xcheck`),
 and a shift through every scan chain of the placed netlist (`make
 scan_shift`). The goals (the rates, the latency and the die area) are
