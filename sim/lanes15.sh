@@ -3,28 +3,11 @@
 set -u -o pipefail
 
 work=${1:-build/sim/lanes15}
-root=$(cd "$(dirname "$0")/.." && pwd)
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-mkdir -p "$work"
-work=$(cd "$work" && pwd)
-
-fail() {
-    echo "lanes15: $1"
-    echo "FAIL lanes15"
-    exit 1
-}
+check=lanes15
+source "$(dirname "$0")/rtl_copy.sh"
 
 # Copy the RTL with LANES = 15 in the package
-mkdir -p "$work/rtl"
-rm -f "$work"/rtl/*.sv
-files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json") \
-    || fail "cannot read the file list from design.json"
-sources=()
-for file in $files; do
-    cp "$root/$file" "$work/rtl/" || fail "cannot copy $file"
-    sources+=("$work/rtl/$(basename "$file")")
-done
-sed -i -e 's/^\(\s*localparam int LANES =\) 9;/\1 15;/' "$work/rtl/ofe_pkg.sv"
+copy_rtl 's/^\(\s*localparam int LANES =\) 9;/\1 15;/'
 grep -q "^\s*localparam int LANES = 15;" "$work/rtl/ofe_pkg.sv" || fail "no LANES = 9 line in ofe_pkg.sv to change"
 echo "lanes15: ${#sources[@]} RTL files, LANES = 15"
 

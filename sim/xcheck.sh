@@ -3,31 +3,12 @@
 set -u -o pipefail
 
 work=${1:-build/sim/xcheck}
-root=$(cd "$(dirname "$0")/.." && pwd)
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-mkdir -p "$work"
-work=$(cd "$work" && pwd)
-
-fail() {
-    echo "xcheck: $1"
-    echo "FAIL xcheck"
-    exit 1
-}
+check=xcheck
+source "$(dirname "$0")/rtl_copy.sh"
 
 # Copy the RTL, leaving out concurrent assertions, which Icarus cannot parse
-mkdir -p "$work/rtl"
-rm -f "$work"/rtl/*.sv
-files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json") \
-    || fail "cannot read the file list from design.json"
-sources=()
-removed=0
-for file in $files; do
-    copy="$work/rtl/$(basename "$file")"
-    count=$(grep -c "assert property" "$root/$file")
-    sed -e 's|^\(\s*\)\(assert property\)|\1// \2|' "$root/$file" >"$copy" || fail "cannot copy $file"
-    removed=$((removed + count))
-    sources+=("$copy")
-done
+copy_rtl 's|^\(\s*\)\(assert property\)|\1// \2|'
+removed=$(cd "$root" && cat $files | grep -c "assert property")
 echo "xcheck: ${#sources[@]} RTL files, $removed concurrent assertions left out"
 
 # Compile with the kit's clock gate and SRAM models
