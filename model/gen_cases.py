@@ -619,7 +619,8 @@ def scrub():
             case.event(40 + dx, 20 + dy, 1, ts & 0xFFFF)
     case.phase("events meet the pending scrub word")
     case.comment("each word of one bank holds one stale nonzero lane, and events at full rate hit these lanes in address")
-    case.comment("order at the pace of the scrubber, so it excludes their lanes from its writes. The next slice reads them back")
+    case.comment("order. The scrubber keeps pace in the centre bank, one word a slot, so it meets their centre words only in")
+    case.comment("bank 0, whose rounds start in step with the passes after the clear. The next slice reads them back")
     case.clear()
     for bank in range(m.BANKS):
         step = (3, 7, 5, 1)[bank % 4]
@@ -634,7 +635,70 @@ def scrub():
             case.event(x, y, 1, ts & 0xFFFF)
         ts += 3 * length
     case.comment("slices advanced: %d" % case.engine.slice)
+
+    for bank in range(m.BANKS):
+        ts = scrub_overtakes_events(case, ts, length, bank)
+    stale_lane_past_wrap(case, ts, length)
     return case
+
+
+def scrub_overtakes_events(case, ts, length, bank):
+    case.phase("scrubber overtakes events on stale lanes of bank %d" % bank)
+    case.comment("two events a word, all centred in bank %d, move half a word a slot. The scrubber reads one word of that" % bank)
+    case.comment("bank a slot and starts about twelve words behind, so it reads the centre word of an event in the slot")
+    case.comment("before that event issues. The word's second event and the next slice read the lane back")
+    case.clear()
+
+    # Lanes 1 and 2 of a run of words
+    first = 60
+    cells = []
+    for address in range(first, first + 24):
+        word = m.cells_of_word(bank, address)
+        cells.extend((word[1], word[2]))
+
+    # Lanes of slice P
+    for x, y in cells:
+        case.event(x, y, 1, ts & 0xFFFF)
+
+    # Stale lanes hit in slice P + 2
+    ts += 2 * length
+    for x, y in cells:
+        case.event(x, y, 1, ts & 0xFFFF)
+
+    # Read back in slice P + 3
+    ts += length
+    for x, y in cells:
+        case.event(x, y, 1, ts & 0xFFFF)
+    return ts + 3 * length
+
+
+def stale_lane_past_wrap(case, ts, length):
+    case.phase("stale lane read after a tag wrap")
+    case.comment("every event centres on lane 1 of address 202, in one bank or another, so the centre address held in HZ")
+    case.comment("never changes, and an exclusion matched on the address alone would keep the stale lane in bank 5 through")
+    case.comment("every pass. The tag then comes round to the lane's value and the lane is read back")
+    case.clear()
+
+    # Cells on one address and lane
+    stale_x, stale_y = 85, 40
+    assert m.word_of(stale_x, stale_y) == (5, 202, 1)
+    others = [(4 * w + 1, stale_y) for w in (16, 17, 18, 19, 22, 23)]
+    assert all(m.word_of(x, y)[1:] == (202, 1) for x, y in others)
+
+    # Stale lane
+    for _ in range(3):
+        case.event(stale_x, stale_y, 1, ts & 0xFFFF)
+
+    # Advance the tag by sixteen slices
+    for index in range(8):
+        ts += 2 * length
+        x, y = others[index % len(others)]
+        case.event(x, y, 1, ts & 0xFFFF)
+    assert case.engine.slice == 16
+
+    # Read it after the tag wraps
+    rec = case.event(stale_x, stale_y, 1, ts & 0xFFFF)
+    assert m.unpack_record(rec)["flag"] == 1
 
 
 def read_b_banks(x, y):

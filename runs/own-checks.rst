@@ -65,9 +65,7 @@ a3ad30b left three survivors:
      - The reset_core run now checks with ``test_mode`` high that each raw
        reset reaches its domain directly. Caught since commit ac3e2d6.
    * - rtl/ofe_scrubber.sv, the lane-exclusion hit stuck at 0
-     - The scrub run now builds stale nonzero lanes in every word of each bank
-       and meets the scrubber's pending word 449 times a bank. Caught since
-       commit ac3e2d6.
+     - The scrub run meets the scrubber's pending word in every bank (below).
    * - rtl/ofe_bank.sv, ``capture_valid`` never reset
      - Not seen at any port: no event is read before the sweep that follows
        every core reset ends, and the flag is loaded in every slot before the
@@ -79,14 +77,54 @@ changes of the 9-lane placements, the draw caught 30 of 30 and 20 of 20. The
 tool set the ``capture_valid`` mutant aside, that is replaced it without a
 proof, and proved one lost reset of a bank's read flag equivalent.
 
-In runs r17, r18, r19b and r20 (commits 74ae9e5, e6bd94e, 7774176 and fc0810f) the control draw caught 19
-of 20, within its bar of 70 %. The survivor sets bank 1's scrub hit in
-rtl/ofe_scrubber.sv, line 63, to 0. That term keeps an event's lane out of
-the scrub mask when the event's centre write lands on the word that bank 1's
-scrubber has read and not yet written back. No bench run makes that
-collision on bank 1 in a way that changes a record, so the survivor stands
-and needs a directed test. The
-design is not changed for it.
+When every event centres in one bank, that bank is free only in the last two
+cycles of each slot, so its scrubber moves one word a slot, in step with the
+events, and meets their centre words only where both start together. The
+phase "events meet the pending scrub word" of the scrub run does so only in
+bank 0. The scrub run therefore has two more phases:
+
+* "scrubber overtakes events", once for each bank: lanes 1 and 2 of 24 words
+  are written, and two slices later each lane is hit again, two events a
+  word. The events move half a word a slot, and the scrubber, about twelve
+  words behind, overtakes them and reads a centre word in the slot before its
+  event issues. The word's second event and the next slice read the lane
+  back.
+* "stale lane read after a tag wrap": one stale lane of bank 5 stays while
+  every later event centres on the same address and lane in other banks, and
+  it is read back after the tag has come round.
+
+On commit e5ea038 with these phases, ``make bench`` caught 30 of 30 general
+and 20 of 20 control mutants, among them bank 1's hit on line 63 of
+rtl/ofe_scrubber.sv stuck at 0 (caught by the scrub run). Scratch copies of
+the RTL, built with the sign-off's bench command line, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of rtl/ofe_scrubber.sv, line 63
+     - Scrub run
+   * - ``hit`` stuck at 0 in one bank, each of banks 0 to 7 in turn
+     - fails in each, with 10 mismatched records for bank 0 and 3 for each
+       other bank
+   * - ``... & (state[b] != IDLE) | (pointer[b] == centre_addr)`` in every
+       bank
+     - fails with one mismatched record
+   * - as written
+     - passes
+
+The other 11 runs pass on each copy. The second copy fails at the read-back
+after the tag wrap::
+
+    ERROR cycle 78322 line 0: record 13796 from case line 13855: got 000000003ed02855 (x 85 y 40 flag 0 ts 3ed0 u 0000 v 0000), expected 000000003ed0a855 (x 85 y 40 flag 1 ts 3ed0 u 0000 v 0000)
+    BENCH FAIL: 1 errors
+
+The overtaking phase rests on the slot timing. A change of the slot length,
+of a bank's free cycles or of the scrubber's pace can move the meeting, and
+the run would then pass without reaching it. With 15 lanes the centre bank
+has no free cycle, and a probe in a scratch copy counted 4 lane exclusions
+in the whole scrub run, against 1,352 in bank 0, 452 in bank 1 and 2 to 4 in
+each other bank with 9 lanes. ``make lanes15`` barely exercises the
+exclusion.
 
 Bench with 15 lanes
 -------------------
