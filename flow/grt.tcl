@@ -79,8 +79,8 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
         if {[$net getSigType] in {POWER GROUND}} continue
         set pin_box [$iterm getBBox]
-        set x [expr {[$pin_box xCenter] - [$diode_master getWidth] / 2}]
-        if {[$pin_box yCenter] < [$macro_box yCenter]} {
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$diode_master getWidth]) / 2}]
+        if {[$pin_box yMin] + [$pin_box yMax] < [$macro_box yMin] + [$macro_box yMax]} {
             set y [expr {[$macro_box yMin] - $halo - [$diode_master getHeight]}]
         } else {
             set y [expr {[$macro_box yMax] + $halo}]
