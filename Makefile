@@ -10,7 +10,7 @@ include sim/sim.mk
 include flow/views.mk
 
 .PHONY: all test ci model cases cases-check bench early signoff power-sources final-check density-check stall-check \
-    timing-figures view-check
+    timing-figures view-check antenna-check
 
 all: place
 
@@ -45,7 +45,7 @@ ci: test
 # target fails on any of them.
 SIGNOFF_OUT = build/signoff/ofe
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
-OWN_CHECKS = scan_shift xcheck final-check density-check stall-check view-check
+OWN_CHECKS = scan_shift xcheck final-check density-check stall-check view-check antenna-check
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv in place of comparing them
 SIGNOFF_ARGS ?=
 
@@ -102,3 +102,10 @@ view-check:
 	    VIEW_CHECK_CELL_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef VIEW_CHECK_TRACKS=flow/tracks.tcl \
 	    VIEW_CHECK_LIBERTY_slow="$(VIEWS_LIBERTY_slow)" VIEW_CHECK_LIBERTY_fast="$(VIEWS_LIBERTY_fast)" \
 	    openroad -exit -no_splash -no_init scripts/check_views.tcl
+
+# Antenna ratios of the final GDS under a stricter copy of the kit's deck
+# The copy counts a driver or diode only from the metal that joins it, and reads the gates and metal inside the macros,
+# which the sign-off's check_antennas does not see. It is made from the kit's deck at run time.
+ANTENNA_THREADS ?= 8
+antenna-check:
+	scripts/check_antenna.sh $(FLOW_RESULTS)/6_final.gds build/antenna $(ANTENNA_THREADS)

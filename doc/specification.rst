@@ -1118,6 +1118,17 @@ routing. The abstract LEF carries no antenna figures, so a long chip-level
 wire into an input could otherwise break the antenna rule without being seen
 at either level.
 
+Every signal input of each SRAM macro also gets a diode (2,256 in run r21), in the
+first row in front of its pin, and every gate input on a net that a macro
+output drives gets one beside its cell (1,024 in run r21). The kit's antenna deck
+counts a driver or diode that only a higher metal joins, and the router sees
+the macros only through their abstracts, which give each input's gate and
+partial metal area but not the wire inside the macro. On run r20's GDS, a
+stricter copy of the deck that counts a driver or diode only from the metal
+that joins it read cumulative ratios up to 238 against 200 at the macros'
+address inputs. A diode on every macro net, rather than on the nets that one
+layout flags, keeps a new route from moving the fault to another net.
+
 After detailed routing the layout is extracted in a session of its own, with
 the parasitics that sign-off reads. Every cut layer gets the resistance of
 the kit's technology LEF (20 ohm for Via1 to Via4), where the platform's RC

@@ -232,6 +232,30 @@ The check finds the decision nets by name, so logic that synthesis
 duplicates around them would not be traced. It times only the worst path to
 each endpoint and relies on the exception check for the rest.
 
+Antenna check
+-------------
+
+scripts/check_antenna.sh (``make antenna-check``) writes a copy of the
+kit's antenna deck at run time in which a driver or diode counts only from
+the metal that joins it, runs it in KLayout on the final GDS, and reads the
+report with scripts/check_antenna.py. The copy also reads the gates and
+metal inside the SRAM macros, which the sign-off's check_antennas does not
+see. A cumulative metal ratio may reach 110 % of its limit (220 against 200)
+and is listed. Any higher ratio, any item of another rule, a report that
+cannot be read or a GDS without the macro fails. The script stops if the
+kit's deck no longer has exactly one line for each change that it makes.
+
+A scratch GDS with the macro, one gate under a 100 x 100 um Metal1 plate and
+one gate at a ratio of 210 failed::
+
+    antenna: 1 instances of RM_IHPSG13_1P_512x64_c2_bm_bist in bad
+    antenna: FAIL Ant.b_Metal1 76923.1 against 200 at (0.50, 0.50)
+    antenna:    Ant.b_Metal1 210.0 against 200 at (200.50, 0.50), within 110 %
+    FAIL antenna-check
+
+A GDS with only the first gate and no macro failed with ``no macro found,
+so gates inside macros cannot be told apart``.
+
 Synthesis guard and settings
 ----------------------------
 

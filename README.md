@@ -65,7 +65,7 @@ and every project check passed within it.
 | no control output unknown after reset (four-state) | none | none in 782 checked cycles | make xcheck, Icarus, r20 | met |
 | stall from the HZ decision to every register it holds in one cycle | 1 cycle | 555 registers reached in one period, no exception, worst +0.286 ns on the slow corner's sign-off parasitics (ofe_slow.spef) | make stall-check within make signoff, r20 | met |
 | region density (design review R9) | 60 % | north band 58.9 %, south band 59.0 % | make density-check, r20 | met |
-| mutants caught | as locked | mutants check passes: 30 of 30, and 20 of 20 control mutants (runs/own-checks.rst) | `make bench` on the commit after e5ea038 | met |
+| mutants caught | as locked | mutants check passes: 30 of 30, and 20 of 20 control mutants (runs/own-checks.rst) | `make bench` (CI) | met |
 | line and branch coverage over all runs | 90 % | 99.3 % lines (602 of 606), 99.3 % branches (297 of 299), no exclusions | r20 sign-off and CI | met |
 | hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC | written by `make views` within `make signoff`; they pass `make view-check` (94 of 94) | r20 | built from the signed-off layout |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; record not applicable, since the run wrote runs/signoff.csv | r20 sign-off, clean checkout of commit fc0810f | met |
