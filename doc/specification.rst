@@ -1160,7 +1160,7 @@ non-default rules are dropped first, because incremental global routing
 stopped with GRT-0183 after it had disabled some of them itself. Their wires
 are already routed and keep their spacing. The repaired
 nets are timed from placement estimates at nominal capacitance during the
-repair, so the stage runs up to eight ECO rounds (OFE_ECO_ROUNDS), each on
+repair, so the stage runs up to ten ECO rounds (OFE_ECO_ROUNDS), each on
 a fresh extraction of the nets that the round before rerouted, and stops at
 the first round that finds no violation, which leaves the database as it
 is. On run r8's routed database the first round reached +0.053 ns by its

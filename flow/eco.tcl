@@ -270,7 +270,16 @@ foreach corner [sta::scenes] {
 # Setup is repaired to OFE_ECO_SETUP_MARGIN, since repaired nets are timed from placement estimates at nominal
 # capacitance until the next round extracts them.
 repair_design -slew_margin $::env(OFE_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(OFE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+
+# Repeat the setup repair without buffering if rebuffering finds a stale global route
+# In round 6 of run r21 the resizer stopped with RSZ-0074 on a net whose global route reached one of its four pins,
+# after the edits above, which the incremental router has not yet routed.
+if {[catch {repair_timing -setup -setup_margin $::env(OFE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -verbose} message]} {
+    puts "eco: setup repair stopped ($message), repeated without buffering"
+    repair_timing -setup -setup_margin $::env(OFE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+        -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_repairs_per_pass $::env(OFE_ECO_HOLD_REPAIRS) -verbose
 
 # Legalize only the new and resized cells

@@ -8,8 +8,9 @@ export OFE_ECO_SETUP_MARGIN = 0.05
 # reached +0.053 ns by its own timing, and the extraction after it read -0.728 ns on about 20 endpoints (TNS -2.7 ns,
 # from -17.9 ns). In run r13 the third and last round buffered a net whose routed load broke the slew limit at
 # sign-off; a fourth round on a copy of its database removed that miss. On copies of run r14's database, the sixth
-# round was the first to find no violation, and once pins near a limit counted too, the ninth.
-export OFE_ECO_ROUNDS = 8
+# round was the first to find no violation, and once pins near a limit counted too, the ninth. In run r21 the first
+# round rerouted a scrubber net over 3,423 um between pins 440 um apart, and the fifth round still read -0.358 ns.
+export OFE_ECO_ROUNDS = 10
 export OFE_ECO_GATE_REACH = 50
 # Outputs on failing setup paths above this slew at the slow corner (ns) get a stronger driver. On run r14's first
 # extraction the 95 such outputs were weak gates, buffers and registers driving long nets, up to 2.07 ns.
