@@ -598,15 +598,16 @@ What was not checked
   other derates, the models' constraints do not follow them.
 * There is no typical-corner model, no power data in the models, and no
   model of shift mode.
-* Antennas inside the SRAM macros are open. The sign-off's antenna check
-  passes, but a stricter copy of the kit's antenna deck, which does not count
-  a driver that only a higher metal joins, flags gates inside the macros at
-  their input pins. On run r20's GDS it found 42 gate polygons there, with
-  cumulative ratios up to 238 against 200, and 4 in the logic up to 201
-  (runs/r20-signoff.rst). The macros' abstracts do carry an antenna gate area on every input, which the
-  flow's antenna repair reads, and by its rule these nets pass. A diode
-  beside each flagged macro input pin would cover them under the stricter
-  rule; none is placed.
+* Antennas inside the SRAM macros are open in this release. The sign-off's
+  antenna check passes, but a stricter copy of the kit's antenna deck
+  (``make antenna-check``), which counts a driver or diode only from the
+  metal that joins it, flags gates inside the macros at their input pins. On
+  run r20's GDS it found 42 gate polygons there, with cumulative ratios up
+  to 238 against 200, and 4 in the logic up to 201 (runs/r20-signoff.rst).
+  Run r21 places a diode at every macro input and beside every gate that a
+  macro output drives, and the same deck then finds 6 gates above 200, the
+  worst at 218.9 (runs/r21-signoff.rst). That layout misses the block's
+  region density target and is not released.
 * Pin access was tried in OpenROAD only, on the block alone in a test
   floorplan. The GDS is checked by the sign-off's DRC and LVS, not by the view
   check.

@@ -1248,6 +1248,15 @@ and then the project's own checks on the final layout:
        kit's technology LEF, pin access in a test floorplan, and at each
        corner the Liberty model alone against the netlist with that corner's
        parasitics, port by port, with the constraints' derates.
+   * - antenna-check
+     - Runs a copy of the kit's antenna deck on the final GDS in which a
+       driver or diode counts only from the metal that joins it, with the
+       gates and metal inside the macros. A cumulative metal ratio may reach
+       220 against 200.
+
+``make lanes15``, run in continuous integration, repeats every bench run on
+a copy of the RTL with ``LANES = 15``, since the sign-off's bench, coverage
+and mutant checks see only the delivered 9-lane RTL.
 
 The block has one level, with no hardened partition inside it, so no flat
 timing across levels is needed. Its timing views are written for the level

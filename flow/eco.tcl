@@ -272,7 +272,7 @@ foreach corner [sta::scenes] {
 repair_design -slew_margin $::env(OFE_ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 
 # Repeat the setup repair without buffering if rebuffering finds a stale global route
-# In round 6 of run r21 the resizer stopped with RSZ-0074 on a net whose global route reached one of its four pins,
+# In round 5 of run r21 the resizer stopped with RSZ-0074 on a net whose global route reached one of its four pins,
 # after the edits above, which the incremental router has not yet routed.
 if {[catch {repair_timing -setup -setup_margin $::env(OFE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
     -verbose} message]} {

@@ -534,6 +534,16 @@ and the standard-cell area.
      - 0; LVS passes
      - 3.50
      - r20-signoff.rst
+   * - r21, make signoff with diodes at the macros
+     - e5ea038 to 440b443, one build
+     - sign-off, SIGNOFF PASS; region density check failed
+     - +0.077 (func, slow, extracted); -0.014 at global route
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0; LVS passes
+     - 3.50, 1.11
+     - r21-signoff.rst
 
 Run r9 was stopped in placement, because its commit still listed slack,
 electrical and record as pending, and a pending row fails its check once

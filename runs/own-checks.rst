@@ -187,6 +187,10 @@ inputs were given to it on run D's placement, and both exited 1::
 The first is a limit of 0.10, the second a copy with 37,947 band cells moved
 into the west strip.
 
+Within ``make signoff`` of run r21 it failed on the final layout, with the
+south band at 0.608 and the north band at 0.609, after the diodes at the
+macros had added 17,843 um2 there (runs/r21-signoff.rst).
+
 Stall check
 -----------
 
@@ -255,6 +259,10 @@ one gate at a ratio of 210 failed::
 
 A GDS with only the first gate and no macro failed with ``no macro found,
 so gates inside macros cannot be told apart``.
+
+Within ``make signoff`` of run r21 it passed on the final GDS in 16 min of
+KLayout on 8 threads, with 6 gate polygons above 200 and none above 220
+(runs/r21-signoff.rst).
 
 Synthesis guard and settings
 ----------------------------
